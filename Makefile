@@ -41,6 +41,7 @@ TILE_FLOORPLAN_INPUTS := flow/tile/pins.tcl flow/tile/floorplan.tcl flow/tile/pd
   flow/common/scan_swap.tcl constraints/tile/func.sdc
 TILE_PLACE_INPUTS := flow/common/scan_stitch.tcl flow/common/supply_connect.tcl
 TILE_CTS_INPUTS := flow/tile/clock_tree.tcl flow/common/macro_clock_detach.tcl flow/common/cts_repair.tcl \
+  flow/common/scan_reorder.tcl \
   constraints/tile/func.sdc
 TILE_FINAL_INPUTS := flow/tile/final_timing.tcl
 TILE_VIEW_INPUTS := flow/common/abstract.tcl constraints/tile/func.sdc
@@ -62,7 +63,7 @@ define staged
 	fi
 endef
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-views \
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-eco tile-views \
   tile-abstract tile-checks tile-timing check-floorplan ci-flow
 
 tile-synth:
@@ -90,13 +91,25 @@ tile-final: tile-route
 # timing views and abstract of a stage, each corner in a session of its own
 define tile_views
 	for corner in slow typical fast; do \
-	  $(TILE_ORFS) DONT_USE_CELLS='$(DONT_USE)' ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=$(1) \
+	  $(TILE_ORFS) $(2) DONT_USE_CELLS='$(DONT_USE)' ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=$(1) \
 	    RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner run || exit 1; \
 	done
 endef
 
-tile-views: tile-final
-	$(call staged,$(TILE_STAMPS)/views,$(TILE_VIEW_INPUTS),$(TILE_STAMPS)/final,$(TILE_SETTINGS),$(call tile_views,6_final))
+# timing repair on the routed tile, as the fill stage of the eco variant,
+# then the flow's final report and stream out there
+TILE_ECO_RESULTS := build/tile/results/asap7/cancale_tile/eco
+TILE_ECO_ORFS = $(TILE_ORFS) FLOW_VARIANT=eco DONT_USE_CELLS='$(DONT_USE)'
+TILE_ECO_SETUP_MARGIN ?= 10
+tile-eco: tile-final
+	$(call staged,$(TILE_STAMPS)/eco,flow/common/eco_repair.tcl $(TILE_FINAL_INPUTS),$(TILE_STAMPS)/final,$(TILE_SETTINGS) $(TILE_ECO_SETUP_MARGIN),\
+	  mkdir -p $(TILE_ECO_RESULTS) && cp $(TILE_RESULTS)/5_route.sdc $(TILE_ECO_RESULTS)/ && \
+	  $(TILE_ECO_ORFS) ECO_SOURCE=$(CURDIR)/$(TILE_RESULTS) ECO_SETUP_MARGIN=$(TILE_ECO_SETUP_MARGIN) \
+	    RUN_SCRIPT=$(CURDIR)/flow/common/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair run && \
+	  $(TILE_ECO_ORFS) do-6_final.sdc do-6_report do-gds,$(TILE_ROUTE_CONFIG))
+
+tile-views: tile-eco
+	$(call staged,$(TILE_STAMPS)/views,$(TILE_VIEW_INPUTS),$(TILE_STAMPS)/eco,$(TILE_SETTINGS),$(call tile_views,6_final,FLOW_VARIANT=eco))
 
 # early views of the placed tile, for the top's first floorplans
 tile-abstract: tile-place

@@ -56,10 +56,21 @@ set_output_delay {*}$apb_outside -min 0 [get_ports {apb_prdata[*] apb_pready apb
 
 # test and scan
 if {[info exists ::env(SCAN_CONTROLS_FREE)]} {
-  set_input_delay {*}$outside -max 469 [get_ports {test_mode scan_en scan_in[*]}]
-  set_input_delay {*}$outside -min 0 [get_ports {test_mode scan_en scan_in[*]}]
-  set_output_delay {*}$outside -max 469 [get_ports {scan_out[*]}]
-  set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+  # chain 18 shifts on pclk, the others on clk
+  set_input_delay {*}$outside -max 469 [get_ports -regexp {scan_in\[([0-9]|1[0-7])\]}]
+  set_input_delay {*}$outside -min 0 [get_ports -regexp {scan_in\[([0-9]|1[0-7])\]}]
+  set_output_delay {*}$outside -max 469 [get_ports -regexp {scan_out\[([0-9]|1[0-7])\]}]
+  set_output_delay {*}$outside -min 0 [get_ports -regexp {scan_out\[([0-9]|1[0-7])\]}]
+  set_input_delay {*}$apb_outside -max 469 [get_ports {scan_in[18]}]
+  set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[18]}]
+  set_output_delay {*}$apb_outside -max 469 [get_ports {scan_out[18]}]
+  set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[18]}]
+
+  # scan_en and test_mode switch only under the shift mode's 10 ns clocks,
+  # so the flow gives them that mode's half period, and keeps their hold
+  set_input_delay {*}$outside -max 0 [get_ports {test_mode scan_en}]
+  set_input_delay {*}$outside -min 0 [get_ports {test_mode scan_en}]
+  set_max_delay 5000 -from [get_ports {test_mode scan_en}]
 } else {
   # The chains carry no data while scan_en is held at 0, so their ports are
   # bounded like asynchronous pins here, and shift mode times them.

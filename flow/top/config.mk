@@ -66,11 +66,15 @@ export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(TOP_ROOT)/flow/top/fastroute.tcl
 
 # clock tree
-# LVT BUFx12 buffers with clock wires estimated on M5. The tiles stay on the
-# clock net, and the tree builder aims their clock pins earlier than the
-# registers by the clock tree path of their views.
+# LVT BUFx12 buffers with clock wires estimated on M5. The tree is built for
+# the registers alone, and the tiles get a balanced trunk of their own
+# (flow/top/tile_clock.tcl).
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(TOP_ROOT)/flow/top/clock_tree.tcl
+
+# the chains are stitched again leaf by leaf once the tree stands, and the
+# scan outputs get a buffer of their own
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L A Y
 
 # timing repair after the tree, once the port budgets follow it
 export SKIP_CTS_REPAIR_TIMING = 1

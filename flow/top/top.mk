@@ -13,7 +13,7 @@ TOP_RTL := rtl/cancale_tex.sv $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard
 # views, in which a view written before the tile's tree loses its clock tree
 # path (flow/top/tile_views.py).
 TOP_TILE_VIEWS ?= standin
-TOP_TILE_DIR ?= $(TILE_RESULTS)
+TOP_TILE_DIR ?= $(TILE_ECO_RESULTS)
 ifeq ($(TOP_TILE_VIEWS),placed)
 TOP_TILE_DEPENDENCY := top-tile-views
 TOP_TILE_FILES := build/top_flow/tile_views/cancale_tile.lef build/top_flow/tile_views/cancale_tile_slow.lib \
@@ -33,14 +33,15 @@ TOP_SETTINGS := $(FLOW_HOME) $(TOP_VARIANT) $(TOP_TILE_VIEWS) $(TOP_RTL) $(DONT_
 
 # each stage reads the part of config.mk above the section of the next stage
 top_config_before = sed '/^\# $(1)$$/,$$d' flow/top/config.mk
-TOP_SYNTH_INPUTS := $(TOP_RTL) $(TOP_TILE_FILES) constraints/top/func.sdc
+TOP_SYNTH_INPUTS := $(TOP_RTL) $(word 1,$(TOP_TILE_FILES))
 TOP_FLOORPLAN_INPUTS := flow/top/floorplan.tcl flow/top/tiles.tcl flow/top/pdn.tcl flow/top/fastroute.tcl \
-  flow/common/scan_swap.tcl
+  flow/common/scan_swap.tcl constraints/top/func.sdc
 TOP_PLACE_INPUTS := flow/top/spine.tcl flow/top/pins.tcl flow/top/port_buffers.tcl flow/common/scan_stitch.tcl \
   flow/common/supply_connect.tcl
 TOP_ROUTE_INPUTS := flow/top/global_route.tcl constraints/top/func.sdc
-TOP_CTS_INPUTS := flow/top/clock_tree.tcl flow/top/cts_repair.tcl \
-  constraints/top/func.sdc
+TOP_CTS_INPUTS := flow/top/clock_tree.tcl flow/top/cts_repair.tcl flow/top/tile_clock.tcl \
+  flow/common/macro_clock_detach.tcl flow/common/scan_reorder.tcl \
+  constraints/top/func.sdc $(wordlist 2,3,$(TOP_TILE_FILES))
 TOP_FINAL_INPUTS := flow/top/layer_rc.tcl flow/top/final_timing.tcl
 
 .PHONY: top-tile-views top-standin top-synth top-floorplan top-place top-global-route top-cts top-grt top-route \
@@ -60,7 +61,7 @@ top-synth: $(TOP_TILE_DEPENDENCY)
 	$(call staged,$(TOP_STAMPS)/synth,$(TOP_SYNTH_INPUTS),,$(TOP_SETTINGS),$(TOP_ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys do-1_synth,$(call top_config_before,floorplan))
 
 top-floorplan: top-synth
-	$(call staged,$(TOP_STAMPS)/floorplan,$(TOP_FLOORPLAN_INPUTS),$(TOP_STAMPS)/synth,$(TOP_SETTINGS),$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-floorplan,$(call top_config_before,clock tree))
+	$(call staged,$(TOP_STAMPS)/floorplan,$(TOP_FLOORPLAN_INPUTS),$(TOP_STAMPS)/synth,$(TOP_SETTINGS),cp constraints/top/func.sdc $(TOP_RESULTS)/1_synth.sdc && $(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-floorplan,$(call top_config_before,clock tree))
 
 top-place: top-floorplan
 	$(call staged,$(TOP_STAMPS)/place,$(TOP_PLACE_INPUTS),$(TOP_STAMPS)/floorplan,$(TOP_SETTINGS),$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-place,$(call top_config_before,clock tree))
