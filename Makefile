@@ -153,3 +153,4 @@ top-%:
 endif
 
 include flow/ci.mk
+include flow/signoff.mk

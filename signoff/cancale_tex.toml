@@ -13,12 +13,12 @@ sdc = ["constraints/top/func.sdc"]
 name = "shift"
 sdc = ["constraints/top/shift.sdc"]
 
-# views of the placed tile, one session a corner
+# views of the routed tile after its ECO, one session a corner
 [[macro]]
 name = "cancale_tile"
-lef = "build/tile/results/asap7/cancale_tile/base/cancale_tile.lef"
-gds = "build/tile/results/asap7/cancale_tile/base/6_final.gds"
-lib = { slow = "build/tile/results/asap7/cancale_tile/base/cancale_tile_slow.lib", typical = "build/tile/results/asap7/cancale_tile/base/cancale_tile_typical.lib", fast = "build/tile/results/asap7/cancale_tile/base/cancale_tile_fast.lib" }
+lef = "build/tile/results/asap7/cancale_tile/eco/cancale_tile.lef"
+gds = "build/tile/results/asap7/cancale_tile/eco/6_final.gds"
+lib = { slow = "build/tile/results/asap7/cancale_tile/eco/cancale_tile_slow.lib", typical = "build/tile/results/asap7/cancale_tile/eco/cancale_tile_typical.lib", fast = "build/tile/results/asap7/cancale_tile/eco/cancale_tile_fast.lib" }
 
 # the shipped model has one port and ORs its writes
 [[macro]]

@@ -37,8 +37,8 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 
 [files]
 synth = "build/tile/results/asap7/cancale_tile/base/1_2_yosys.v"
-odb = "build/tile/results/asap7/cancale_tile/base/6_final.odb"
-gds = "build/tile/results/asap7/cancale_tile/base/6_final.gds"
+odb = "build/tile/results/asap7/cancale_tile/eco/6_final.odb"
+gds = "build/tile/results/asap7/cancale_tile/eco/6_final.gds"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -19,6 +19,11 @@ set_timing_derate -late 1.05 -net_delay
 # scan shift: every flop takes its chain input, resets follow their pins and clock gates stay open
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
+# The tester holds both resets inactive through the shift, as it holds
+# scan_en. With test_mode each reset reaches its registers and the outputs
+# that it forces low straight from its pin, a path that the two 5 ns port
+# budgets of this mode leave no time for. Functional mode times the resets.
+set_case_analysis 1 [get_ports {rst_n presetn}]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]

@@ -72,9 +72,6 @@ export FASTROUTE_TCL = $(TOP_ROOT)/flow/top/fastroute.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(TOP_ROOT)/flow/top/clock_tree.tcl
 
-# the chains are stitched again leaf by leaf once the tree stands, and the
-# scan outputs get a buffer of their own
-export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L A Y
 
 # timing repair after the tree, once the port budgets follow it
 export SKIP_CTS_REPAIR_TIMING = 1

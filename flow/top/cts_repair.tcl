@@ -2,33 +2,10 @@ source [file join [file dirname [info script]] tile_clock.tcl]
 detailed_placement
 write_db $::env(RESULTS_DIR)/4_1_tree.odb
 
-# scan chains in the order of the built tree
-# The reorder gives each chain's output port a buffer of its own, so the
-# port buffers that placement left on the chain ends go first.
-foreach {index clock} $::env(SCAN_CHAINS) {
-  set scan_out_port [$block findBTerm "scan_out\[$index\]"]
-  set port_net [$scan_out_port getNet]
-  set net $port_net
-  set driver [$net getFirstOutput]
-  set buffers {}
-  while { $driver != "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]] } {
-    lappend buffers [$driver getInst]
-    set net [[[$driver getInst] findITerm A] getNet]
-    if { [llength [$net getITerms]] > 2 } break
-    set driver [$net getFirstOutput]
-  }
-  if { $buffers eq {} } continue
-  set nets [lmap inst $buffers { [$inst findITerm Y] getNet }]
-  foreach inst $buffers {
-    odb::dbInst_destroy $inst
-  }
-  $scan_out_port disconnect
-  foreach old_net $nets {
-    odb::dbNet_destroy $old_net
-  }
-  $scan_out_port connect $net
-}
-source [file join [file dirname [info script]] .. common scan_reorder.tcl]
+# The top's chains keep their placement order. The reorder by clock leaf
+# traces a chain through single buffers only, and placement left buffers on
+# links whose flop output also drives logic, so hold repair covers the scan
+# inputs here.
 
 # port budgets now follow the built tree
 set ::clock_tree_built 1

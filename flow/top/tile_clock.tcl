@@ -114,23 +114,35 @@ foreach inst [$block getInsts] {
 }
 
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 set tile_pins [lmap entry $::macro_clock_pins { set pin "[[[lindex $entry 0] getInst] getName]/clk" }]
-set tile_arrivals [lmap pin $tile_pins { clock_arrival $pin }]
-set target [expr { [mean $tile_arrivals] + $tile_insertion }]
 
-# register tree root delay, one buffer at a time
+# register tree root delay, one buffer at a time, each measured after
+# legalisation against the tile pins as they then stand
 set root_loads {}
 foreach iterm [$port_net getITerms] {
   if { [[$iterm getInst] getName] ne "clkbuf_tile_trunk_0" } {
     lappend root_loads $iterm
   }
 }
-set register_latency [mean [lmap pin $register_pins { clock_arrival $pin }]]
 set root_net $port_net
 set delays 0
 set step 0
-while { $register_latency + $step / 2.0 < $target } {
+set register_latency 0
+while { 1 } {
+  estimate_parasitics -placement
+  set tile_arrivals [lmap pin $tile_pins { clock_arrival $pin }]
+  set target [expr { [mean $tile_arrivals] + $tile_insertion }]
+  set latency [mean [lmap pin $register_pins { clock_arrival $pin }]]
+  if { $delays > 0 } {
+    set step [expr { $latency - $register_latency }]
+  }
+  set register_latency $latency
+  utl::info FLW 964 [format "%d root delay buffers: registers %.1f ps, tile pins %.1f ps, aim %.1f ps" \
+    $delays $register_latency [mean $tile_arrivals] $target]
+  if { $register_latency + $step / 2.0 >= $target } break
+  if { $delays >= 40 } {
+    utl::error FLW 961 "register tree root delay does not converge"
+  }
   set root_net [trunk_buffer clkbuf_register_delay_$delays $root_net [expr { $port_x + [ord::microns_to_dbu 4] }] $port_y]
   foreach iterm $root_loads {
     $iterm disconnect
@@ -138,13 +150,6 @@ while { $register_latency + $step / 2.0 < $target } {
   }
   incr delays
   detailed_placement
-  estimate_parasitics -placement
-  set latency [mean [lmap pin $register_pins { clock_arrival $pin }]]
-  set step [expr { $latency - $register_latency }]
-  set register_latency $latency
-  if { $delays > 40 } {
-    utl::error FLW 961 "register tree root delay does not converge"
-  }
 }
 utl::info FLW 962 [format "tile pins %.1f to %.1f ps, tile insertion %.1f ps, registers %.1f ps after %d root delay buffers" \
   [tcl::mathfunc::min {*}$tile_arrivals] [tcl::mathfunc::max {*}$tile_arrivals] $tile_insertion $register_latency $delays]

@@ -40,7 +40,7 @@ TOP_PLACE_INPUTS := flow/top/spine.tcl flow/top/pins.tcl flow/top/port_buffers.t
   flow/common/supply_connect.tcl
 TOP_ROUTE_INPUTS := flow/top/global_route.tcl constraints/top/func.sdc
 TOP_CTS_INPUTS := flow/top/clock_tree.tcl flow/top/cts_repair.tcl flow/top/tile_clock.tcl \
-  flow/common/macro_clock_detach.tcl flow/common/scan_reorder.tcl \
+  flow/common/macro_clock_detach.tcl \
   constraints/top/func.sdc $(wordlist 2,3,$(TOP_TILE_FILES))
 TOP_FINAL_INPUTS := flow/top/layer_rc.tcl flow/top/final_timing.tcl
 

@@ -46,21 +46,23 @@ module cancale_pixel_collector (
   assign all_filled = popped ? all_filled_if_pop : all_filled_if_hold;
 
   // tex_ready has about a third of the cycle, so it only drives the pop,
-  // which loads the output register through its clock gates
+  // which loads the output register
   assign pop = all_filled && (tex_ready || !tex_valid);
 
-  wire [7:0] beat_last;
+  // The output register loads through an enable, not a clock gate. A gate's
+  // clock leads its registers by the gated branch, and with the gate's setup
+  // that took more than tex_ready's share of the cycle.
+  logic [7:0][60:0] beat;
+  wire  [7:0]       beat_last;
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      beat <= head;
+    end
+  end
 
   for (genvar t = 0; t < 8; t++) begin : gen_output
-    cancale_data_register #(
-      .WIDTH (61)
-    ) u_output (
-      .clk       (clk),
-      .test_mode (test_mode),
-      .load      (pop),
-      .d         (head[t]),
-      .q         ({beat_last[t], tex_data[60*t+59:60*t]})
-    );
+    assign {beat_last[t], tex_data[60*t+59:60*t]} = beat[t];
   end
 
   always_ff @(posedge clk) begin
