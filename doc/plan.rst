@@ -281,6 +281,19 @@ the two-flop synchroniser and reset pipeline of each domain. In test
 mode every synchronised reset follows its pin and every clock gate is
 enabled, so that scan controls every flop.
 
+The output register loads through an enable rather than a clock gate. A
+gate's clock arrives ahead of its registers by the gated branch, and
+together with the gate's setup that left ``tex_ready`` too little of its
+328 ps.
+
+Each tile's clock tree gives its registers 264 ps of insertion delay at SS.
+At the top the tiles' clock pins are driven by a balanced trunk of their own
+from the west clock pin, one buffer per tile column in the spine. The top's
+register tree is built without the tiles, and a chain of buffers at its root,
+common to every top register, brings its mean latency to the tiles' pin
+arrival plus their insertion delay, so that a spine register and the tile
+registers that it talks to are clocked together.
+
 Scan
 ----
 

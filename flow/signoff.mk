@@ -20,7 +20,7 @@ signoff:
 
 signoff-builds:
 	$(MAKE) --no-print-directory tile-views NUM_CORES=$(SIGNOFF_THREADS)
-	$(MAKE) --no-print-directory top-final TOP_TILE_VIEWS=placed TOP_THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) --no-print-directory top-views TOP_TILE_VIEWS=placed TOP_THREADS=$(SIGNOFF_THREADS)
 
 signoff-tile:
 	signoff run signoff/cancale_tile.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_RUNS)/tile

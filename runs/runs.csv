@@ -14,3 +14,11 @@ top_place_3,top,global route,-70.9,-2803.8,1.3,0,,3610,23722
 top_cts_1,top,clock tree (stopped in hold repair),-870.1,,-264.0,,,,
 top_grt_repair_1,top,global route,9.1,0.0,1.3,0,,3617,23753
 tile_route_1,tile,detailed route,-17.1,-17.1,2.5,0,0,4874,32468
+tile_route_2,tile,detailed route,-1.6,-1.6,-2.9,0,0,,
+tile_eco_1,tile,eco (vt swap),15.5,0.0,-2.9,0,0,,
+tile_signoff_1,tile,sign-off,24.4,0.0,5.6,,,,31525
+top_cts_2,top,clock tree (tree builder; stopped in hold repair),-126.7,,-27.1,,,,
+top_cts_3,top,clock tree (own tile trunk),-102.6,,10.0,,,,
+top_cts_4,top,clock tree (output register by enable),-137.5,,10.0,,,,
+top_cts_5,top,clock tree (output stage by the east pins),-22.0,,-8.2,,,,
+top_cts_6,top,clock tree (tile columns on the track grid),-13.2,,9.9,,,,

@@ -94,23 +94,63 @@ registers' own clock with a flop's setup. The top's bench passes with it
 (``signoff run signoff/cancale_tex.toml --only design,bench``: 16.00, 16.00
 and 15.91 pixels per clock, return latency 14 cycles).
 
-=========================================  ============  ============  ============
-figure                                     tree builder  own trunk     own trunk,
-                                                                       enable load
-=========================================  ============  ============  ============
-register mean latency                      577.9 ps      527.4 ps      see below
-tile clock pins                            251 to 311    269.6 to      see below
-                                           ps            270.3 ps
-hold endpoints before repair               4,492         4,179
-hold WNS / TNS before repair               -63.2 ps /    -51.9 ps /
-                                           -29,466 ps    -15,132 ps
-hold buffers                               5,006, at     4,737
+That alone made it worse. With the gates gone, ``tex_ready`` drove the
+enables of all 481 register bits, which placement had spread from x = 108 to
+314 um, each output group between its receive buffer and the east pins. The
+worst path after the tree's repair was -137.5 ps, 102 ps of it in the last
+wire to a far enable.
+
+The output stage is now moved, after global placement and before the
+resizer, into a 30 um band beside the east pins (``flow/top/output_stage.tcl``):
+the output register, the cells that feed only its bits, the pop logic from
+``tex_ready`` with the buffers that timing-driven placement has already put
+on it, the read pointer, and each output's inverter and buffers at its pin's
+height. Their data comes from the receive buffers with a whole cycle to
+spare. Two steps were needed. Moving the registers and their enables alone
+left the pop's buffer tree where placement had put it (x = 125 to 242 um)
+and gave -280.8 ps; moving the buffers, the read pointer and each output's
+driver chain too gave the last column below::
+
+    [INFO FLW-0933] output stage: 493 registers and 1075 cells in front of them moved into 322.4 to 352.4 um, 481 outputs
+    [INFO FLW-0962] tile pins 268.2 to 269.1 ps, tile insertion 264.3 ps, registers 541.2 ps after 7 root delay buffers
+    worst slack max -13.2
+    worst slack min 9.9
+    [INFO FLW-0955] slow: tile clock pins 268.2 to 269.1 ps, 481 filter-port registers 544.4 to 574.2 ps (29.8 ps apart)
+
+A placement region for the stage was tried first: the detailed placer
+stopped on it (a vector range check, then DPL-0017 with the region on the
+rows).
+
+Tile pins off the tracks
+------------------------
+
+The first global route of the new tree stopped in pin access::
+
+    [ERROR DRT-0073] No access point for u_tile_0/clk (cancale_tile).
+
+The same eight errors came with the clock pins on the port's net, with the
+nets and the pin made signal, with a pin twice as wide and with the supply
+grid removed. The tile's pins are centred on its own M3 and M5 tracks, but
+the columns stood at multiples of the site width (3.078 um and so on), which
+put every pin 6 to 9 nm off the top's tracks. The router reached the other
+pins off track, not the clock pins. Each column now starts on a multiple of
+0.144 um, the least common multiple of the M3 and M5 pitches (3.024, 92.304,
+181.584 and 271.008 um), and pin access passes.
+
+=========================================  ============  ============  ============  ============
+figure                                     tree builder  own trunk     enable load,  output stage
+                                                                       spread        by the pins
+=========================================  ============  ============  ============  ============
+register mean latency                      577.9 ps      527.4 ps      525.6 ps      541.2 ps
+tile clock pins                            251 to 311    269.6 to      270.2 to      268.2 to
+                                           ps            270.3 ps      271.1 ps      269.1 ps
+hold buffers                               5,006, at     4,737         5,123         1,234
                                            the limit
-hold after repair                          -27.1 ps      +10.0 ps
-setup after repair                         -126.7 ps     -102.6 ps
-filter-port registers, SS                  not reached   494.8 to
-                                                         537.4 ps
-=========================================  ============  ============  ============
+hold after repair                          -27.1 ps      +10.0 ps      +10.0 ps      +9.9 ps
+setup after repair                         -126.7 ps     -102.6 ps     -137.5 ps     -13.2 ps
+filter-port registers, SS                  not reached   42.6 ps       23.7 ps       29.8 ps
+                                                         apart         apart         apart
+=========================================  ============  ============  ============  ============
 
 The hold buffers are mostly on scan links. The top's chains keep their
 placement order: the reorder by clock leaf that the tile uses traces a chain

@@ -53,7 +53,8 @@ export SCAN_CONTROLS_FREE = 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_ROOT)/flow/top/spine.tcl
 export PRE_IO_PLACEMENT_TCL = $(TOP_ROOT)/flow/top/pins.tcl
 export PLACE_DENSITY = 0.55
-export POST_GLOBAL_PLACE_TCL = $(TOP_ROOT)/flow/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_ROOT)/flow/top/global_place_post.tcl
+export TOP_OUTPUT_STAGE_WIDTH = 30
 export PRE_RESIZE_TCL = $(TOP_ROOT)/flow/top/port_buffers.tcl
 # Repair buffers that global placement leaves over the tiles are legalised
 # into the spine or the north strip, up to 100 um away.
@@ -94,3 +95,7 @@ export PRE_FINAL_REPORT_TCL = $(TOP_ROOT)/flow/top/layer_rc.tcl
 export POST_FINAL_REPORT_TCL = $(TOP_ROOT)/flow/top/final_timing.tcl
 export ADDITIONAL_GDS = $(TILE_GDS)
 export GDS_ALLOW_EMPTY = fake.*
+
+# timing views, slow, typical and fast
+export TILE_LIB_TYPICAL ?= $(TILE_LIB_SLOW)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TILE_LIB_TYPICAL)

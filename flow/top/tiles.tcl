@@ -21,19 +21,23 @@ set core_y0 [ord::dbu_to_microns [$core yMin]]
 set core_x1 [ord::dbu_to_microns [$core xMax]]
 set core_y1 [ord::dbu_to_microns [$core yMax]]
 set site [[lindex [$block getRows] 0] getSite]
-set site_width [ord::dbu_to_microns [$site getWidth]]
 set row_height [ord::dbu_to_microns [$site getHeight]]
 set master [[lindex $tiles 0 1] getMaster]
 set tile_width [ord::dbu_to_microns [$master getWidth]]
 set tile_height [ord::dbu_to_microns [$master getHeight]]
 
 # columns centred with equal channels
+# A column starts on a multiple of 0.144 um, the least common multiple of
+# the M3 and M5 pitches, so that the tile's pins stand on the top's tracks as
+# they do on the tile's own. Off the tracks, the router found no access point
+# for the tiles' clock pins (DRT-0073).
 set channel $::env(TOP_CHANNEL_WIDTH)
 set strip [expr {($core_x1 - $core_x0 - 4 * $tile_width - 3 * $channel) / 2}]
+set track_grid 0.144
 set column_x {}
 for {set column 0} {$column < 4} {incr column} {
-  set x [expr {$strip + $column * ($tile_width + $channel)}]
-  lappend column_x [expr {$core_x0 + round($x / $site_width) * $site_width}]
+  set x [expr {$core_x0 + $strip + $column * ($tile_width + $channel)}]
+  lappend column_x [format %.3f [expr {floor($x / $track_grid + 1e-6) * $track_grid}]]
 }
 
 # rows: tiles 0 to 3 south, 4 to 7 north and mirrored, pin edges facing the spine

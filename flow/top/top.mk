@@ -37,6 +37,7 @@ TOP_SYNTH_INPUTS := $(TOP_RTL) $(word 1,$(TOP_TILE_FILES))
 TOP_FLOORPLAN_INPUTS := flow/top/floorplan.tcl flow/top/tiles.tcl flow/top/pdn.tcl flow/top/fastroute.tcl \
   flow/common/scan_swap.tcl constraints/top/func.sdc
 TOP_PLACE_INPUTS := flow/top/spine.tcl flow/top/pins.tcl flow/top/port_buffers.tcl flow/common/scan_stitch.tcl \
+  flow/top/global_place_post.tcl flow/top/output_stage.tcl \
   flow/common/supply_connect.tcl
 TOP_ROUTE_INPUTS := flow/top/global_route.tcl constraints/top/func.sdc
 TOP_CTS_INPUTS := flow/top/clock_tree.tcl flow/top/cts_repair.tcl flow/top/tile_clock.tcl \
@@ -45,7 +46,7 @@ TOP_CTS_INPUTS := flow/top/clock_tree.tcl flow/top/cts_repair.tcl flow/top/tile_
 TOP_FINAL_INPUTS := flow/top/layer_rc.tcl flow/top/final_timing.tcl
 
 .PHONY: top-tile-views top-standin top-synth top-floorplan top-place top-global-route top-cts top-grt top-route \
-  top-final top-power-sources top-checks top-picture
+  top-final top-views top-power-sources top-checks top-picture
 
 TOP_STANDIN_WIDTH ?= 64
 TOP_STANDIN_HEIGHT ?= 81
@@ -83,6 +84,16 @@ top-route: top-grt
 
 # final report with extracted parasitics, netlist, DEF and the GDS with the
 # tiles' layout merged
+# hand-off views of the top, each corner in a session of its own
+TOP_VIEW_INPUTS := flow/common/abstract.tcl constraints/top/func.sdc
+top-views: top-final
+	$(call staged,$(TOP_STAMPS)/views,$(TOP_VIEW_INPUTS),$(TOP_STAMPS)/final,$(TOP_SETTINGS),\
+	  for corner in slow typical fast; do \
+	    $(TOP_ORFS) TILE_LIB_TYPICAL=$(abspath $(TOP_TILE_DIR)/cancale_tile_typical.lib) DONT_USE_CELLS='$(DONT_USE)' \
+	      ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=6_final RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
+	      RUN_LOG_NAME_STEM=abstract_$$corner run || exit 1; \
+	  done)
+
 top-final: top-route
 	@[ -f $(TOP_TILE_GDS) ] || { echo "tile layout $(TOP_TILE_GDS) is missing"; exit 1; }
 	$(call staged,$(TOP_STAMPS)/final,$(TOP_FINAL_INPUTS) $(TOP_TILE_GDS),$(TOP_STAMPS)/route,$(TOP_SETTINGS),$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-finish do-gds,cat flow/top/config.mk)
