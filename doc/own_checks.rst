@@ -467,3 +467,28 @@ input                                                  result
 tile netlist with ``--limit 0.5``                      0.90% over the limit, FAIL
 tile netlist cut after 20,000 lines                    no ``endmodule`` at the end, FAIL
 =====================================================  =================================================
+
+Runs on the hand-off databases
+------------------------------
+
+The results above come from the netlists that stood while the scripts were
+written. The runs below are on the hand-off databases: the tile's ECO
+variant (``build/tile/results/asap7/cancale_tile/eco``) and the top's
+synthesised netlist after the output register change (commit ``58dc196``).
+
+===================  ==============================================  =====================================
+target               netlists                                        result
+===================  ==============================================  =====================================
+``own-scan-tile``    tile ECO ``6_final.v``                          pass, 2 chains of 1,871 flops, each
+                                                                     inverting 1,871 times
+``own-reset-tile``   tile ``1_2_yosys.v``                            pass
+``own-reset-top``    top and tile ``1_2_yosys.v``                    pass, 6 of 6 control outputs unknown
+                                                                     before reset, 1,013 samples, none
+                                                                     unknown after
+``own-loop-report``  tile ECO ``6_final.v`` and ``6_final.spef``,   pass, 71 loop registers, ten worst
+                     SS                                              paths +159.2 to +395.0 ps, depth 5 to
+                                                                     14, no SLVT cell on them
+===================  ==============================================  =====================================
+
+The top's scan shift, flat timing, filter-port skew and Vt share need the
+top's routed database and have not been run on it.

@@ -247,6 +247,16 @@ Between tile columns 2 and 3 the spine carries about 1,300 east-west nets on
 about 3,040 usable tracks of M2, M4 and M6 (43% in the global route of the
 placed top).
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``58dc196``, the last change being the output
+register's load by enable. A later change needs a reason from a report, a
+review or a failing test. The outline that joins the limits at freeze is the
+top's die of 353.457 x 271.890 um (1.3 times as wide as tall), with its core
+from (1.080, 1.080) to (352.377, 270.810) um, and the tile's 79.316 x
+100.148 um.
+
 IR drop
 ~~~~~~~
 

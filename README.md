@@ -12,44 +12,48 @@ two-level hard macro: eight identical tiles (`cancale_tile`, one 128 x 64
 
 ![routed tile, 79.3 x 100.1 um, SRAM at the lower right](runs/tile_routed.png)
 
-The design is **not signed off**. Its state is given below.
+The picture is of the tile's routed database before its ECO, which changed only the threshold voltage of 17 cells (runs/tile_eco.rst).
+
+The tile is signed off (`SIGNOFF PASS`); the top is not yet. The state is
+given below.
 
 ## Targets and results
 
-Figures come from the runs named in the last column. Function figures are
-from `signoff run signoff/cancale_tex.toml --only design,bench` at commit
-`f67d5fd`; layout figures from the runs' records in `runs/`, each of which
-names its commit range. The top's placement predates the APB pready fix of `f67d5fd`, which changes a few register-file flops, and has not been redone since. A dash means not measured yet.
+Each figure names the run that made it. Tile sign-off figures are from
+`signoff run signoff/cancale_tile.toml -j 8 --record` on the tile's ECO
+variant at commit `58dc196` (recorded in `runs/signoff.csv`); function
+figures from `signoff run signoff/cancale_tex.toml --only design,bench` at
+commit `58dc196`, after the output register change; top layout figures from
+the runs' records in `runs/`. A dash means not measured yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput, packed 8-bit | at least 15 pixels per clock | 16.00 | testbench `test=workload` |
+| throughput, packed 8-bit | at least 15 pixels per clock | 16.00 | top bench `test=workload` |
 | throughput, packed 10-bit | at least 15 pixels per clock | 16.00 | `test=workload` |
 | throughput, two-plane 10-bit | at least 15 pixels per clock | 15.91 | `test=workload` |
 | throughput with a 4-cycle L1 | at least 15 pixels per clock | 16.00, 16.00, 15.91 | `test=l1slow` |
 | return-to-pixel latency | at most 16 cycles | 14 | `test=latency` |
-| group-start wait | reported | 7 (lines that the first beat needs), 31 (first line of a group) | `test=latency` |
-| coverage | 90% of lines and branches | 99.7% and 98.8% | `signoff --only coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | `signoff --only mutants` |
-| tile size | 24,000 cells planned, 48,000 ceiling | 31,435 after synthesis (LANES = 2), 32,468 routed | runs/tile_trial_synthesis.rst, runs/tile_routing.rst |
-| top size | 15,000 cells planned, 30,000 ceiling | 23,753 placed, with port buffers | runs/top_real_tile_placement.rst |
-| tile outline | 58% starting utilisation | 79.3 x 100.1 um at 58.2% | runs/tile_first_placement.rst |
-| die outline | 1.3 : 1 | 353.457 x 271.890 um, 10 um channels, 65.1 um spine | runs/top_real_tile_placement.rst |
-| tile setup, placed | WNS no worse than -47 ps | +6.9 ps at SS, ideal clock | runs/tile_first_placement.rst |
-| top setup, global route | WNS no worse than -47 ps | +9.1 ps at SS, +85.0 ps at FF, ideal clock | runs/top_real_tile_placement.rst |
-| spine congestion | no overflow | 0 overflow, 43% of usable tracks at the column 2 to 3 cut | runs/top_real_tile_placement.rst |
-| tile setup, routed | met at SS | -17.1 ps, one endpoint | runs/tile_routing.rst |
-| tile hold, routed | met at SS, TT and FF | +2.5, +3.6, +3.3 ps | runs/tile_routing.rst |
-| tile router and antenna violations | none | 0 and 0 | runs/tile_routing.rst |
-| tile whole sign-off | SIGNOFF PASS | FAIL: slack, electrical and record fail, 26 checks pass (DRC, LVS, routing, equivalence, crossings, gate simulation among them) | `signoff run signoff/cancale_tile.toml`, runs/tile_routing.rst |
-| tile static IR drop | at most 1% | 0.37% at 17.7 mW | same run |
-| tile clock | 80 ps skew at port registers | 36 ps skew, 23 ps at port registers, 26 ps clock slew, 259 ps mean arrival at SS | same run |
-| alignment loop, worst path | report ten | +138 ps at SS, 14 levels (placed tile) | runs/tile_first_placement.rst |
-| SLVT share | at most 32% of cells | 0% placed; repair adds some, not yet counted | |
-| top clock tree and routing | met | - (tree does not converge on the tile's placed views) | runs/top_real_tile_placement.rst |
-| filter-port register skew | at most 80 ps | - | |
+| coverage, top | 90% of lines and branches | 99.7% and 98.8% | `signoff --only coverage` (CI) |
+| coverage, tile | 90% of lines and branches | 98.6% and 97.5% | tile sign-off |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (top); 27 of 30, 16 of 20 (tile) | CI; tile sign-off |
+| tile sign-off | SIGNOFF PASS | **PASS**, 28 checks | tile sign-off |
+| tile size | 48,000 cells ceiling | 31,525 synthesised, 32,726 placed | tile sign-off |
+| tile outline | 58% starting utilisation | 79.316 x 100.148 um, 64.9% routed | tile sign-off |
+| tile setup and hold | met in both modes at SS, TT, FF | setup +24.4 ps (func, SS), hold +5.6 ps (SS) | tile sign-off |
+| tile static IR drop | at most 1% | 0.37% at 17.8 mW | tile sign-off |
+| tile clock | skew and clock-pin slew | 259 ps mean arrival at SS, 35 ps skew, 23 ps at port registers, 28 ps clock slew | tile sign-off |
+| tile DRC, LVS, router | clean | 0 DRC, LVS pass, 0 router violations | tile sign-off |
+| alignment loop | ten worst paths reported | +159.2 to +395.0 ps at SS, depth 5 to 14, 0% SLVT | `make own-loop-report` |
+| SLVT share, tile | at most 32% of cells | 0.9% (294 of 32,726) | `scripts/vt_share.py` |
+| scan shift, tile | every chain shifts | 2 chains of 1,871 flops pass | `make own-scan-tile` |
+| four-state reset, tile | no control output unknown | pass | `make own-reset-tile` |
+| top size | 30,000 cells ceiling | - (final netlist not signed off yet) | |
+| die outline | 1.3 : 1 | 353.457 x 271.890 um die, core (1.080, 1.080) to (352.377, 270.810) um | runs/top_real_tile_placement.rst |
+| top clock tree | tiles balanced with the top | tile pins 268.2 to 269.1 ps, registers 541.2 ps mean, tile insertion 264.3 ps (SS) | runs/top_clock_tree.rst |
+| filter-port register skew | at most 80 ps | 29.8 ps at SS, 21.1 ps at FF (after the tree, estimated wires) | runs/top_clock_tree.rst |
+| top setup after the tree | met | -13.2 ps at SS (``tex_valid``), hold +9.9 ps | runs/top_clock_tree.rst |
+| top routing, GDS, sign-off | SIGNOFF PASS | global route without overflow, setup -16.5 ps at SS after its repair (`tex_valid`), hold met; detailed route, GDS and sign-off not finished | runs/top_routing.rst |
 | static IR drop, top | at most 2% | - | |
-| top DRC and LVS | clean | - | |
 
 ## Layout of the repository
 
@@ -79,30 +83,47 @@ The test command, which CI runs, is
     make ci
 
 It runs the model's tests and checks that the committed cases equal a fresh
-generation, runs `signoff --only lock,design,bench,mutants` on the top and
-`lock,design,bench` on the tile, takes the tile through synthesis, floorplan,
-scan insertion and placement with the flow's own placed-design checks and the
-floorplan check, and runs `signoff --early` on the placed tile and on the
-top's synthesised netlist. Other targets: `make tile-place`, `tile-timing`,
-`tile-abstract`, `top-place`, `top-global-route`.
+generation, runs `signoff --only lock,design,bench,mutants,coverage` on the
+top and `lock,design,bench` on the tile, takes the tile through synthesis,
+floorplan, scan insertion and placement with the flow's own placed-design
+checks and the floorplan check, and runs `signoff --early` on the placed tile
+and on the top's synthesised netlist.
+
+The whole sign-off runs outside CI:
+
+    make signoff
+
+It builds the tile to its routed, ECO-repaired database and views
+(`make tile-views`), the top to GDS and views (`make top-views
+TOP_TILE_VIEWS=placed`), runs `signoff run` on both levels, and then the
+project's own checks, each also a target of its own: `own-scan-tile`,
+`own-scan-top`, `own-reset-tile`, `own-reset-top`, `own-flat-timing`,
+`own-port-skew`, `own-loop-report` and `own-vt-share` (doc/own_checks.rst).
+Every step runs, and the target fails at the end if any step failed. A
+stage is built again when the content of its inputs changes, not their
+dates, so the build folder can be kept between checkouts.
 
 ## State
 
+RTL freeze is declared at commit `58dc196` (doc/plan.rst). Later RTL changes
+need a reason from a report, a review or a failing test.
+
 Closed: the specification and design review, the reference model and its
-cases, the full-size RTL of both levels with LANES = 2, the testbench with all
-twelve runs passing, coverage and mutants, the constraints of both levels by
-mode, the tile through placement with timing met there, and the top placed on
-the placed tile with no global-route overflow and its placed timing met.
+cases, the RTL of both levels, the testbench with all its runs passing,
+coverage and mutants in CI, the constraints of both levels by mode, and the
+tile: routed, repaired by a scripted ECO, and signed off with its record.
+The tile's own checks (scan shift, four-state reset, loop report, Vt share)
+pass.
 
 Open, each in `signoff/pending` where it is a sign-off item:
 
-- the tile's routed setup miss and its scan-output port buffers;
-- the top's clock tree, which needs the tile's views from after its own tree,
-  and the top's routing, GDS and full sign-off;
-- the project's own scripts: scan shift simulation, four-state reset
-  simulation, flat timing across the hierarchy, filter-port skew, clock-tree
-  slew and the Vt share;
+- the top's detailed route, GDS merge and whole sign-off run (every
+  `cancale_tex` row of `signoff/pending`), and its setup, -16.5 ps at SS on
+  `tex_valid` after the global route's repair;
+- the top's own checks on its final netlist: scan shift, four-state reset,
+  flat timing across the hierarchy, filter-port skew on the routed layout and
+  the top's Vt share;
 - survivors 4, 24 and 90 of the mutant draw, which change nothing that the
-  specification fixes at the ports (doc/verification.rst gives the reasons).
-
-RTL freeze has not been declared.
+  specification fixes at the ports (doc/verification.rst gives the reasons);
+- the top's chains are not reordered by clock leaf, so their scan links
+  carry hold buffers (runs/top_clock_tree.rst).
