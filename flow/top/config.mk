@@ -86,7 +86,8 @@ export SETUP_SLACK_MARGIN = 0
 export SKIP_INCREMENTAL_REPAIR = 0
 
 # detailed route, signals on M2 to M7 alone
-export DETAILED_ROUTE_ARGS = -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1 -drc_report_iter_step 5
+export DETAILED_ROUTE_ARGS = -verbose 1 -drc_report_iter_step 5
+export PRE_DETAIL_ROUTE_TCL = $(TOP_ROOT)/flow/top/detail_route_layers.tcl
 # plain fillers only, as in the tile
 override export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
 

@@ -80,7 +80,7 @@ top-grt: top-cts
 	$(call staged,$(TOP_STAMPS)/grt,,$(TOP_STAMPS)/cts,$(TOP_SETTINGS),$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-5_1_grt,$(call top_config_before,detailed route))
 
 top-route: top-grt
-	$(call staged,$(TOP_STAMPS)/route,,$(TOP_STAMPS)/grt,$(TOP_SETTINGS),$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,cat flow/top/config.mk)
+	$(call staged,$(TOP_STAMPS)/route,flow/top/detail_route_layers.tcl,$(TOP_STAMPS)/grt,$(TOP_SETTINGS),$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,cat flow/top/config.mk)
 
 # final report with extracted parasitics, netlist, DEF and the GDS with the
 # tiles' layout merged

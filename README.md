@@ -12,7 +12,7 @@ two-level hard macro: eight identical tiles (`cancale_tile`, one 128 x 64
 
 ![routed tile, 79.3 x 100.1 um, SRAM at the lower right](runs/tile_routed.png)
 
-The picture is of the tile's routed database before its ECO, which changed only the threshold voltage of 17 cells (runs/tile_eco.rst).
+The picture is drawn from the signed-off tile's GDS (ECO variant) by `flow/tile/picture.py`: M2 blue, M3 red, M4 green, M5 orange.
 
 The tile is signed off (`SIGNOFF PASS`); the top is not yet. The state is
 given below.
