@@ -46,7 +46,7 @@ figure, flow's final report, SS     routed       after ECO
 ==================================  ===========  ===========
 setup WNS                           -1.61 ps     +15.45 ps
 hold WNS (flow constraints)         -2.9 ps      -2.9 ps
-SLVT cells                          277          294
+SLVT cells                          294          311
 ==================================  ===========  ===========
 
 The flow's hold figure comes from its own constraints, in which

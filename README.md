@@ -44,7 +44,7 @@ the runs' records in `runs/`. A dash means not measured yet.
 | tile clock | skew and clock-pin slew | 259 ps mean arrival at SS, 35 ps skew, 23 ps at port registers, 28 ps clock slew | tile sign-off |
 | tile DRC, LVS, router | clean | 0 DRC, LVS pass, 0 router violations | tile sign-off |
 | alignment loop | ten worst paths reported | +159.2 to +395.0 ps at SS, depth 5 to 14, 0% SLVT | `make own-loop-report` |
-| SLVT share, tile | at most 32% of cells | 0.9% (294 of 32,726) | `scripts/vt_share.py` |
+| SLVT share, tile | at most 32% of cells | 0.95% (311 of 32,726) | `scripts/vt_share.py` on the tile ECO netlist |
 | scan shift, tile | every chain shifts | 2 chains of 1,871 flops pass | `make own-scan-tile` |
 | four-state reset, tile | no control output unknown | pass | `make own-reset-tile` |
 | top size | 30,000 cells ceiling | - (final netlist not signed off yet) | |
