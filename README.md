@@ -23,7 +23,8 @@ Each figure names the run that made it. Tile sign-off figures are from
 `signoff run signoff/cancale_tile.toml -j 8 --record` on the tile's ECO
 variant at commit `58dc196` (recorded in `runs/signoff.csv`); function
 figures from `signoff run signoff/cancale_tex.toml --only design,bench` at
-commit `58dc196`, after the output register change; top layout figures from
+commit `58dc196`, after the output register change, and the same again in a
+clean-clone CI run at `a10dfa7`; top layout figures from
 the runs' records in `runs/`. A dash means not measured yet.
 
 | target | specification | measured | run |
@@ -33,9 +34,9 @@ the runs' records in `runs/`. A dash means not measured yet.
 | throughput, two-plane 10-bit | at least 15 pixels per clock | 15.91 | `test=workload` |
 | throughput with a 4-cycle L1 | at least 15 pixels per clock | 16.00, 16.00, 15.91 | `test=l1slow` |
 | return-to-pixel latency | at most 16 cycles | 14 | `test=latency` |
-| coverage, top | 90% of lines and branches | 99.7% and 98.8% | `signoff --only coverage` (CI) |
+| coverage, top | 90% of lines and branches | 100.0% and 99.1% | `signoff --only coverage` in CI at `a10dfa7` |
 | coverage, tile | 90% of lines and branches | 98.6% and 97.5% | tile sign-off |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (top); 27 of 30, 16 of 20 (tile) | CI; tile sign-off |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (top, survivors 4, 24 and 90); 27 of 30, 16 of 20 (tile) | CI at `a10dfa7`; tile sign-off |
 | tile sign-off | SIGNOFF PASS | **PASS**, 28 checks | tile sign-off |
 | tile size | 48,000 cells ceiling | 31,525 synthesised, 32,726 placed | tile sign-off |
 | tile outline | 58% starting utilisation | 79.316 x 100.148 um, 64.9% routed | tile sign-off |
@@ -51,7 +52,7 @@ the runs' records in `runs/`. A dash means not measured yet.
 | die outline | 1.3 : 1 | 353.457 x 271.890 um die, core (1.080, 1.080) to (352.377, 270.810) um | runs/top_real_tile_placement.rst |
 | top clock tree | tiles balanced with the top | tile pins 268.2 to 269.1 ps, registers 541.2 ps mean, tile insertion 264.3 ps (SS) | runs/top_clock_tree.rst |
 | filter-port register skew | at most 80 ps | 29.8 ps at SS, 21.1 ps at FF (after the tree, estimated wires) | runs/top_clock_tree.rst |
-| top setup after the tree | met | -13.2 ps at SS (``tex_valid``), hold +9.9 ps | runs/top_clock_tree.rst |
+| top setup after the tree | met | -13.2 ps at SS (`tex_valid`), hold +9.9 ps | runs/top_clock_tree.rst |
 | top routing, GDS, sign-off | SIGNOFF PASS | global route without overflow, setup -16.5 ps at SS after its repair (`tex_valid`), hold met; detailed route, GDS and sign-off not finished | runs/top_routing.rst |
 | static IR drop, top | at most 2% | - | |
 
