@@ -4,7 +4,8 @@ Top global and detailed route
 The top was taken from its clock tree (runs/top_clock_tree.rst, last
 column) through global route, detailed route, fill and stream out with
 ``make top-final TOP_TILE_VIEWS=placed TOP_THREADS=8`` at commit
-``a10dfa7``, on the tile's ECO views.
+``a7f91bc``, on the tile's ECO views. The global route below was run at
+``a10dfa7`` and again, with the same figures, at ``a7f91bc``.
 
 Global route
 ------------
@@ -40,4 +41,29 @@ overflow                    -                0
 Detailed route
 --------------
 
-DETAILED_ROUTE
+The first detailed route stopped at once: the router no longer takes its
+layers as arguments (DRT-0509). Its layers now come from
+``set_routing_layers`` in a hook before it (``flow/top/detail_route_layers.tcl``),
+M2 to M7 for signals and M4 to M7 for clocks, so that M8, which the global
+router had at no capacity, takes no signal.
+
+The second run was still in detailed routing when work stopped, converging
+at about 20 minutes an iteration on eight threads::
+
+    [INFO DRT-0199]   Number of violations = 12327.
+    [INFO DRT-0199]   Number of violations = 1964.
+    [INFO DRT-0199]   Number of violations = 1457.
+        Completing 60% with 801 violations.
+
+=====================  ===========
+iteration              violations
+=====================  ===========
+0                      12,327
+1                      1,964
+2                      1,457
+3, at 60%              801
+=====================  ===========
+
+Not done: the end of detailed routing, fill, the final report with
+extracted parasitics, the GDS merge with the tiles' layout, the top's views,
+its pictures, and every sign-off and own check that needs them.

@@ -53,7 +53,7 @@ the runs' records in `runs/`. A dash means not measured yet.
 | top clock tree | tiles balanced with the top | tile pins 268.2 to 269.1 ps, registers 541.2 ps mean, tile insertion 264.3 ps (SS) | runs/top_clock_tree.rst |
 | filter-port register skew | at most 80 ps | 29.8 ps at SS, 21.1 ps at FF (after the tree, estimated wires) | runs/top_clock_tree.rst |
 | top setup after the tree | met | -13.2 ps at SS (`tex_valid`), hold +9.9 ps | runs/top_clock_tree.rst |
-| top routing, GDS, sign-off | SIGNOFF PASS | global route without overflow, setup -16.5 ps at SS after its repair (`tex_valid`), hold met; detailed route, GDS and sign-off not finished | runs/top_routing.rst |
+| top routing, GDS, sign-off | SIGNOFF PASS | global route without overflow, setup -16.5 ps at SS after its repair (`tex_valid`), hold met; detailed route converging (1,457 violations after its third iteration) when work stopped; GDS and sign-off not reached | runs/top_routing.rst |
 | static IR drop, top | at most 2% | - | |
 
 ## Layout of the repository
@@ -118,9 +118,10 @@ pass.
 
 Open, each in `signoff/pending` where it is a sign-off item:
 
-- the top's detailed route, GDS merge and whole sign-off run (every
-  `cancale_tex` row of `signoff/pending`), and its setup, -16.5 ps at SS on
-  `tex_valid` after the global route's repair;
+- the top's detailed route (converging, not finished), fill, GDS merge,
+  views and whole sign-off run (every `cancale_tex` row of
+  `signoff/pending`), and its setup, -16.5 ps at SS on `tex_valid` after the
+  global route's repair;
 - the top's own checks on its final netlist: scan shift, four-state reset,
   flat timing across the hierarchy, filter-port skew on the routed layout and
   the top's Vt share;
