@@ -97,3 +97,9 @@ min = 15.0
 [[goal]]
 figure = "bench_return_latency_cycles"
 max = 16
+
+# outline fixed at RTL freeze: 353.457 by 271.890 um (1.3 : 1), from tiles
+# at 58% starting utilization, 10 um channels and the spine
+[[goal]]
+figure = "die_area_um2"
+max = 96102
