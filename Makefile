@@ -154,3 +154,4 @@ endif
 
 include flow/ci.mk
 include flow/signoff.mk
+include flow/handoff.mk

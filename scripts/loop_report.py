@@ -7,17 +7,17 @@ import os
 import re
 import subprocess
 import sys
+import textwrap
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-TILE_RESULTS = "build/tile/results/asap7/cancale_tile/base"
 
 # Liberty lines that OpenSTA flags in the ASAP7 libraries themselves
 KNOWN_WARNINGS = {"1212"}
 
 NUMBER_KEYS = {
     "annotation_unannotated", "annotation_partially_unannotated", "floating_drivers",
-    "unannotated_with_loads", "loop_registers",
+    "unannotated_with_loads", "loop_registers", "clock_period",
 }
 LIST_KEYS = {"unannotated_driver", "unparsed_annotation", "loop_gate", "loop_path"}
 
@@ -32,7 +32,9 @@ def run_sta(script, env, log, timeout, threads):
         result = subprocess.run(command, env=env, cwd=ROOT, stdout=subprocess.PIPE,
                                 stderr=subprocess.STDOUT, text=True, timeout=timeout)
     except subprocess.TimeoutExpired as error:
-        log.write_text(error.stdout or "")
+        # the output of a killed run comes back as bytes, whatever text= says
+        output = error.stdout or b""
+        log.write_text(output.decode(errors="replace") if isinstance(output, bytes) else output)
         raise Miss(f"sta ran past {timeout} s, see {log}")
     log.write_text(result.stdout)
     if result.returncode != 0:
@@ -51,8 +53,10 @@ def parse_session(text, log):
         found = re.match(r"Warning (\d+):", line)
         if found and found.group(1) not in KNOWN_WARNINGS:
             raise Miss(f"{log}: {line}")
-        if not line.startswith("result "):
+        if found or not line.strip():
             continue
+        if not line.startswith("result "):
+            raise Miss(f"{log}: unread line '{line}'")
         fields = line.split()
         key = fields[1] if len(fields) > 1 else ""
         if key == "end" and len(fields) == 2:
@@ -79,10 +83,114 @@ def parse_session(text, log):
     return figures, lists, paths
 
 
+def read_path_report(report, worst):
+    """The full report of the worst path must exist and agree with the path list."""
+    if not report.is_file():
+        raise Miss(f"no path report {report}")
+    text = report.read_text()
+    slacks = [float(value) for value in re.findall(r"^\s*(-?\d+\.\d+)\s+slack \((?:MET|VIOLATED)\)", text, re.M)]
+    for heading in ("Startpoint:", "Endpoint:"):
+        if heading not in text:
+            raise Miss(f"{report}: no {heading} line")
+    if not slacks:
+        raise Miss(f"{report}: no slack line")
+    if worst is not None and abs(min(slacks) - worst) > 0.01:
+        raise Miss(f"{report}: worst slack {min(slacks):.2f} ps, the path list gives {worst:.2f} ps")
+
+
+def commit():
+    try:
+        result = subprocess.run(["git", "-C", str(ROOT), "rev-parse", "--short", "HEAD"],
+                                stdout=subprocess.PIPE, stderr=subprocess.DEVNULL, text=True, check=True)
+    except (OSError, subprocess.CalledProcessError):
+        raise Miss("git gives no commit for the checkout")
+    return result.stdout.strip()
+
+
+def write_record(record, args, figures, rows, misses, revision, path_report):
+    """The run record in runs/, written on every run, passed or failed."""
+    patterns = " and ".join(f"``{pattern}``" for pattern in args.loop)
+    paragraphs = [
+        "The alignment network updates its residue and pointer in one cycle. This "
+        "record is written by ``scripts/loop_report.py`` (``make own-loop-report``) "
+        "on every run and is not edited by hand.",
+        "A loop path starts at the clock pin of a loop register and ends at the data "
+        "pin of a loop register or at the enable of the residue's clock gate, which "
+        f"the pointer compare drives. The loop registers are the instances matching {patterns} "
+        f"({args.registers} expected: 64 residue bits, 6 pointer bits and the residue pair flag). "
+        f"The worst path to each endpoint is kept, and the {'ten' if args.paths == 10 else args.paths} worst endpoints are "
+        f"listed. Slack is the setup slack at the {args.corner} corner in ``func`` mode with the "
+        "tile's constraints, its extracted parasitics and propagated clocks. Depth counts "
+        "the cells after the launching register, buffers included, and the SLVT share "
+        "counts every cell on the path, the launching register included.",
+    ]
+    lines = ["Alignment loop report", "=====================", ""]
+    for paragraph in paragraphs:
+        lines += textwrap.wrap(paragraph, 76) + [""]
+    lines += [
+        "Run",
+        "---",
+        "",
+        "===============  ================================================================",
+        f"checkout         ``{revision}``",
+        f"netlist          ``{relative(args.netlist)}``",
+        f"parasitics       ``{relative(args.spef)}``",
+        f"constraints      ``{relative(args.sdc)}``",
+        f"loop registers   {figures.get('loop_registers', 0):.0f} found",
+        f"verdict          {'FAIL' if misses else 'PASS'}",
+        "===============  ================================================================",
+        "",
+        "Paths",
+        "-----",
+        "",
+    ]
+    if not rows:
+        lines += ["No loop path was found.", ""]
+    else:
+        rule = "====  ========  =====  ======  ============================================"
+        lines += [
+            "Names are inside ``u_alignment``, where the residue's clock gate is",
+            "``u_residue_gate.u_icg``.",
+            "",
+            rule,
+            "rank  slack ps  depth  SLVT %  path",
+            rule,
+        ]
+        for rank, slack, cells, depth, slvt, share, start, end in rows:
+            path = f"``{register_name(start)}`` to ``{register_name(end)}``"
+            lines.append(f"{rank:<4d}  {slack:<8.2f}  {depth:<5d}  {share:<6.1f}  {path}")
+        lines += [rule, ""]
+        worst = rows[0]
+        lines += textwrap.wrap(
+            f"The worst loop path has {worst[1]:.2f} ps of setup slack, "
+            f"{100.0 * worst[1] / figures['clock_period']:.1f}% of the {figures['clock_period']:.0f} ps period.", 76)
+        lines += [""]
+    if path_report.is_file():
+        report = path_report.read_text().strip("\n").splitlines()
+        lines += ["The report of the worst path, from the same session::", ""]
+        lines += [f"  {line}".rstrip() for line in report] + [""]
+    if misses:
+        lines += ["Misses", "------", ""] + [f"- {miss}" for miss in misses] + [""]
+    record.parent.mkdir(parents=True, exist_ok=True)
+    record.write_text("\n".join(lines))
+
+
+def relative(path):
+    path = Path(os.path.abspath(path))
+    return path.relative_to(ROOT) if path.is_relative_to(ROOT) else path
+
+
+def register_name(pin):
+    """u_alignment.pointer[0]$_SDFFE_PN0P_/D gives pointer[0]."""
+    name = pin.rsplit("/", 1)[0]
+    name = name.split("$", 1)[0]
+    return name[len("u_alignment."):] if name.startswith("u_alignment.") else name
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--netlist", type=Path, default=ROOT / TILE_RESULTS / "6_final.v")
-    parser.add_argument("--spef", type=Path, default=ROOT / TILE_RESULTS / "6_final.spef")
+    parser.add_argument("--netlist", type=Path, required=True)
+    parser.add_argument("--spef", type=Path, required=True)
     parser.add_argument("--sdc", type=Path, default=ROOT / "constraints/tile/func.sdc")
     parser.add_argument("--corner", default="slow")
     parser.add_argument("--loop", nargs="+", default=["u_alignment.residue*", "u_alignment.pointer*"],
@@ -96,17 +204,24 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=600)
     parser.add_argument("--out", type=Path, default=ROOT / "build/sta_own/loop_report")
+    parser.add_argument("--record", type=Path, default=ROOT / "runs/loop_report.rst")
     args = parser.parse_args()
 
     args.out.mkdir(parents=True, exist_ok=True)
     lines = []
     misses = []
+    figures = {}
+    rows = []
+    revision = "unknown"
+    path_report = args.out / "loop_report_paths.txt"
+    path_report.unlink(missing_ok=True)
 
     def say(text=""):
         print(text)
         lines.append(text)
 
     try:
+        revision = commit()
         absent = [str(path) for path in (args.netlist, args.spef, args.sdc) if not path.is_file()]
         if absent:
             raise Miss("missing " + ", ".join(absent))
@@ -117,16 +232,19 @@ def main():
                    STA_SPEF=str(args.spef), STA_SDC=str(args.sdc), STA_PATHS=str(args.paths),
                    STA_LOOP=" ".join(args.loop), STA_LOOP_GATE=args.gate)
         log = args.out / "loop_report.log"
+        env["STA_PATH_REPORT"] = str(path_report)
         text = run_sta(ROOT / "scripts/sta/loop_report.tcl", env, log, args.timeout, args.threads)
         figures, lists, paths = parse_session(text, log)
 
-        say(f"alignment loop of cancale_tile, {args.corner} corner, func mode")
+        say(f"alignment loop of cancale_tile, {args.corner} corner, func mode, clk period {figures['clock_period']:.0f} ps")
         say(f"  netlist {args.netlist}")
         say(f"  parasitics {args.spef}")
         say(f"  loop registers {' '.join(args.loop)}: {figures['loop_registers']:.0f} found, "
             f"{args.registers} expected")
         say(f"  residue clock gate enable {args.gate}: "
             + ("found" if lists["loop_gate"] else "not found"))
+        say("  loop paths: from the clock pin of a loop register to the data pin of a loop register"
+            " or the clock gate enable, the worst path to each endpoint")
         say("  cells: every cell that drives the path, launching register included;"
             " depth: cells less the launching register")
         say()
@@ -135,6 +253,9 @@ def main():
             misses.append(f"{figures['loop_registers']:.0f} loop registers found, {args.registers} expected")
         if not lists["loop_gate"]:
             misses.append(f"no clock gate enable {args.gate}")
+        if lists["unparsed_annotation"]:
+            misses.append(f"{len(lists['unparsed_annotation'])} names in the annotation report that match no port or pin,"
+                          f" first {' '.join(lists['unparsed_annotation'][0])}")
         unannotated = figures["unannotated_with_loads"] + figures["annotation_partially_unannotated"]
         if unannotated > args.max_unannotated:
             misses.append(f"{unannotated:.0f} drivers without parasitics, {args.max_unannotated} allowed")
@@ -143,7 +264,6 @@ def main():
         paths.sort(key=lambda path: path[0])
         paths = paths[:args.paths]
         say(f"{'rank':>4} {'slack ps':>9} {'cells':>5} {'depth':>5} {'SLVT':>4} {'SLVT %':>6}  startpoint -> endpoint")
-        rows = []
         for rank, (slack, cells, slvt, start, end) in enumerate(paths, 1):
             share = 100.0 * slvt / cells if cells else 0.0
             rows.append((rank, slack, cells, cells - 1, slvt, share, start, end))
@@ -153,6 +273,9 @@ def main():
         negative = [row for row in rows if row[1] < 0]
         if negative:
             misses.append(f"{len(negative)} loop paths with negative slack, worst {negative[0][1]:.2f} ps")
+        if rows:
+            say(f"worst loop path {rows[0][1]:.2f} ps, {100.0 * rows[0][1] / figures['clock_period']:.1f}% of the period")
+        read_path_report(path_report, rows[0][1] if rows else None)
 
         with open(args.out / "loop_report.csv", "w") as table:
             table.write("rank,slack_ps,cells,depth,slvt_cells,slvt_pct,startpoint,endpoint\n")
@@ -166,6 +289,8 @@ def main():
         say(f"MISS {miss}")
     say(f"loop report {'FAIL' if misses else 'PASS'}")
     (args.out / "loop_report.txt").write_text("\n".join(lines) + "\n")
+    write_record(args.record, args, figures, rows, misses, revision, path_report)
+    print(f"record {args.record}")
     return 1 if misses else 0
 
 

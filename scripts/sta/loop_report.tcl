@@ -17,6 +17,7 @@ foreach cell [all_registers -cells] {
     }
   }
 }
+puts "result clock_period [get_property [get_clocks clk] period]"
 puts "result loop_registers [llength $loop]"
 set ends $loop
 foreach pin [get_pins -quiet $::env(STA_LOOP_GATE)] {
@@ -57,6 +58,7 @@ foreach path_end $paths {
     [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]"
 }
 
-puts "report worst loop path"
-report_checks -from $loop -to $ends -path_delay max -fields {fanout cap slew} -digits 2
+# worst path of each group in full, in a file of its own so that every line
+# of the session is read
+report_checks -from $loop -to $ends -path_delay max -fields {fanout cap slew} -digits 2 > $::env(STA_PATH_REPORT)
 puts "result end"

@@ -124,6 +124,21 @@ Every step runs, and the target fails at the end if any step failed. A
 stage is built again when the content of its inputs changes, not their
 dates, so the build folder can be kept between checkouts.
 
+The hand-off views are built by `make handoff` (flow/handoff.mk) from the
+databases that sign-off reads (`TILE_HANDOFF` and `TOP_HANDOFF`) into
+`build/handoff/tile` and `build/handoff/top`, which are never committed.
+Each level gets its GDS, an abstract LEF, netlists without and with the
+physical cells (taps, fillers and supply pins), SPEF and a Liberty model at
+SS, TT and FF, the SDC of the func and shift modes, and the pin order of
+each edge (name, centre in um and layer), with SHA-256 sums. Every corner is
+extracted and modelled in an OpenROAD session of its own with 4 threads.
+The models leave out the ports' driving cells and loads, keep the scan
+controls free as the flow's views do, and at the top read the tile's views
+from `TILE_HANDOFF`. The kit has one set of extraction rules, so a level's
+three SPEF files are equal. The SDC files are the committed constraints,
+which source the sign-off command's `sdc.tcl` for their port budgets. The
+tile takes about 3 minutes and the top 4.5.
+
 ## State
 
 RTL freeze is declared at commit `58dc196` (doc/plan.rst). Later RTL changes
