@@ -149,21 +149,37 @@ classified before the check passes. The script also prints how many control
 outputs were unknown before the first reset, which shows that the
 simulation starts from unknown values.
 
-================================================  ==============================================
-command                                           netlists (defaults)
-================================================  ==============================================
-``python3 scripts/reset_xcheck.py --level tile``  the tile's ``1_2_yosys.v``
-``python3 scripts/reset_xcheck.py --level top``   the top's ``1_2_yosys.v`` and the tile's
-                                                  ``1_2_yosys.v``
-================================================  ==============================================
+The check runs on the routed netlists that sign-off reads, and on the
+synthesised ones as targets of their own outside ``make signoff``:
 
-``--reset-ns`` sets the length of each reset, ``--cycles`` the cycles
-checked after each release, and ``--skip-reset`` never asserts a reset,
-which is used only to show that the check fails.
+=========================  ====================================================================
+target                     netlists
+=========================  ====================================================================
+``own-reset-tile``         the tile's ``6_final.v`` from ``TILE_HANDOFF``
+``own-reset-top``          the top's ``6_final.v`` from ``TOP_HANDOFF`` and the tile's from
+                           ``TILE_HANDOFF``
+``own-reset-tile-synth``   the tile's ``1_2_yosys.v``
+``own-reset-top-synth``    the top's and the tile's ``1_2_yosys.v``
+=========================  ====================================================================
+
+The script has no default netlist. ``--tile-netlist``, and at the top
+``--top-netlist``, name them. ``--reset-ns`` sets the length of each reset,
+``--cycles`` the cycles checked after each release, and ``--skip-reset``
+never asserts a reset, which is used only to show that the check fails.
+
+A routed netlist holds the clock tree's buffers and inverters, the clock
+gates and the scan flops. They are modelled from their Liberty functions
+like every other cell, with no delay, so a clock edge reaches every flop in
+the same time step whatever the depth of the tree, and with ``scan_en`` at 0
+a scan flop takes its ``D`` input. The flow's ``6_final.v`` holds no tap or
+filler. A netlist written with its physical cells (the hand-off's netlist
+with physical cells) connects the supply pins of every cell, so the script
+removes the ``VDD`` and ``VSS`` pins in a copy under its build folder first.
+Taps and fillers are then instances without pins and get empty modules.
 
 The check does not drive traffic, so it does not show that a reset in
-mid-traffic clears every pipeline (the testbench's reset runs do that on
-RTL), and it cannot see a flop whose next value is set by idle inputs
+mid-traffic clears every pipeline (the testbench's reset runs and the
+reset sweep do that on RTL), and it cannot see a flop whose next value is set by idle inputs
 regardless of its reset. The Liberty-based models resolve an unknown select
 pessimistically, so a miss must be read in the netlist before it is taken as
 a design fault.
@@ -171,31 +187,50 @@ a design fault.
 Results
 ~~~~~~~
 
-======  ========================================  ==============================  ======================
-level   netlists                                  result                          time
-======  ========================================  ==============================  ======================
-tile    tile ``1_2_yosys.v`` (default command)    pass, 4 of 4 outputs unknown    compile 6 s, run 3 s
-                                                  before reset, 200 samples
-tile    tile ``6_final.v``                        pass                            compile 6 s, run 2 s
-top     top and tile ``1_2_yosys.v`` (default     pass, 6 of 6 outputs unknown    compile 29 s, run 21 s
-        command)                                  before reset, 1013 samples
-top     top placed, tile ``6_final.v``, as for    pass                            compile 25 s, run 28 s
-        the scan run
-======  ========================================  ==============================  ======================
+The routed netlists are the tile's ECO variant
+(``build/tile/results/asap7/cancale_tile/eco``) and the top's ECO variant
+(``build/top/results/asap7/cancale_tex/eco``), which ``TOP_HANDOFF`` named
+when the runs were made. The top's handoff variant
+(``build/top/results/asap7/cancale_tex/handoff``) was run as well, with
+``--top-netlist``. Times are Icarus's compile and run.
 
-With ``--reset-ns`` the synthesised top also passes with resets of 20 ns and
+=====  ===============================================  ============================  ======================
+level  netlists                                         result                        time
+=====  ===============================================  ============================  ======================
+tile   tile ECO ``6_final.v`` (``own-reset-tile``)      pass, 4 of 4 outputs unknown  compile 9 s, run 3 s
+                                                        before reset, 200 samples
+top    top ECO and tile ECO ``6_final.v``               pass, 6 of 6 outputs unknown  compile 43 s, run 42 s
+       (``own-reset-top``)                              before reset, 1013 samples
+top    top handoff and tile ECO ``6_final.v``           pass, as above                compile 42 s, run 45 s
+tile   the tile's hand-off netlist with physical        pass, as above                compile 11 s, run 4 s
+       cells (taps, fillers and supply pins)
+tile   tile ``1_2_yosys.v`` (``own-reset-tile-synth``)  pass, as above                compile 10 s, run 3 s
+top    top and tile ``1_2_yosys.v``                     pass, as above                compile 33 s, run 27 s
+       (``own-reset-top-synth``)
+top    top placed, tile ``6_final.v``, as for the       pass                          compile 25 s, run 28 s
+       scan run (earlier)
+=====  ===============================================  ============================  ======================
+
+Before its supply pins were removed, the netlist with physical cells failed
+with ``cells without a liberty model`` for the fillers and taps. With
+``--reset-ns`` the synthesised top also passes with resets of 20 ns and
 30 ns and fails with 10 ns, where ``l1_req_valid`` is still unknown after the
-release, so the specification's 40 ns holds with a margin of two.
+release, so the specification's 40 ns holds with a margin of two. The
+shorter resets were not run on the routed netlists.
 
-Two runs on bad inputs failed as they must:
+Runs on bad inputs failed as they must:
 
 ===============================================  ==============================================
 input                                            result
 ===============================================  ==============================================
 tile ``1_2_yosys.v`` with ``--skip-reset``       796 unknown samples of the four outputs
+tile ECO ``6_final.v`` with ``--skip-reset``     796 unknown samples of the four outputs
 top ``1_2_yosys.v`` with the ``D`` input of the  ``tex_valid`` unknown from the first release
 ``tex_valid`` flop tied to its own output, so    on, 919 unknown samples
 that its reset is cut
+a copy of the top ECO ``6_final.v`` with the     ``tex_valid`` unknown from the first release
+``D`` input of the ``tex_valid`` scan flop tied  on, 919 unknown samples
+to its ``QN`` output
 ===============================================  ==============================================
 
 Flat timing
@@ -475,8 +510,7 @@ The results above come from the netlists that stood while the scripts were
 written. The runs below are on the hand-off databases: the tile's ECO
 variant (``build/tile/results/asap7/cancale_tile/eco``), the top's handoff
 variant (``build/top/results/asap7/cancale_tex/handoff``, commit
-``d17b7ef``) and the synthesised netlists after the output register change
-(commit ``58dc196``).
+``d17b7ef``).
 
 =====================  ==============================================  =====================================
 target                 netlists                                        result
@@ -487,12 +521,14 @@ target                 netlists                                        result
                                                                        (1,871 flops), 2,538 and 2,539 flops
                                                                        on clk, 668 on pclk; 2,603 bits
                                                                        shifted through each
-``own-reset-tile``     tile ``1_2_yosys.v``                            pass
-``own-reset-top``      top and tile ``1_2_yosys.v``                    pass, 6 of 6 control outputs unknown
+``own-reset-tile``     tile ECO ``6_final.v``                          pass, 4 of 4 control outputs unknown
+                                                                       before reset, 200 samples, none
+                                                                       unknown after
+``own-reset-top``      top handoff and tile ECO ``6_final.v``          pass, 6 of 6 control outputs unknown
                                                                        before reset, 1,013 samples, none
                                                                        unknown after
-``own-loop-report``    tile ECO ``6_final.v`` and ``6_final.spef``,   pass, 71 loop registers, ten worst
-                       SS                                              paths +159.2 to +395.0 ps, depth 5 to
+``own-loop-report``    tile ECO ``6_final.v`` and                      pass, 71 loop registers, ten worst
+                       ``6_final.spef``, SS                            paths +159.2 to +395.0 ps, depth 5 to
                                                                        14, no SLVT cell on them
 ``own-flat-timing``    top handoff and tile ECO ``6_final.v`` and      **fail**: func SS setup -11.6 ps
                        ``6_final.spef``                                (``tex_ready`` to the output

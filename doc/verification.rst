@@ -170,8 +170,10 @@ run                         case          purpose
                                           than the sixth ``pclk`` edge after
                                           ``rst_n`` rises (two synchroniser
                                           edges and three waiting cycles)
-``test=reset_apb``          reset_apb     APB reset alone in mid-traffic and
-                                          in each cycle of a commit transfer
+``test=reset_apb``          reset_apb     APB reset alone in mid-traffic, and
+                                          in three commit transfers, at a
+                                          random point of the first, second
+                                          and last third
 ``test=reset_both``         reset_both    both resets, random start state
 ``test=random``             random        random spans, formats and layouts
 ==========================  ============  =====================================
@@ -181,6 +183,70 @@ reset, that no line returns without a credit, that ``l1_req_valid``,
 ``l1_ret_credit``, ``span_ready`` and ``tex_valid`` are low during a core
 reset, and that a presented beat is held until it is taken. Each run ends
 with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog.
+
+Reset sweep
+-----------
+
+The runs above assert each reset at a random cycle. The reset sweep puts it
+in every cycle of the commit transfer instead. It is a bench run of its own
+(``make reset-sweep``, ``scripts/reset_sweep.py``), which neither CI nor
+``make signoff`` runs. The script builds the testbench with Verilator from
+the files that ``design.json`` lists, in ``build/reset_sweep/``, and runs it
+four at a time. It takes about five minutes, most of it the build.
+
+A sweep run is one of ``+test=sweep_core``, ``sweep_apb`` and ``sweep_both``,
+which play the reset_core, reset_apb and reset_both cases with these
+changes:
+
+- The design powers up with random values in every flop and memory
+  (``+verilator+rand+reset+2``, with a seed of its own for each run), and
+  the first reset is both pins together.
+- Every reset lasts exactly 40 ns, the specification's minimum.
+- Three segments of each case are cut: those with a core reset (reset_core
+  and reset_both) and those with flag 35 (reset_apb). As soon as the spans
+  of the segment before have been taken, with its beats still coming out,
+  the testbench writes ``CTRL.COMMIT`` and asserts the segment's reset, or
+  both resets at once, at a set offset from the ``pclk`` edge that takes the
+  write (the toggle edge). Where the commit that is cut is the segment's own,
+  its register writes are made before the spans of the segment before.
+- With ``+sweep_clock=clk +sweep_offset=K`` the reset asserts after exactly
+  K rising ``clk`` edges from the toggle edge: halfway to the first edge for
+  K = 0, a quarter period after edge K otherwise. With ``+sweep_clock=pclk``
+  it asserts 2.5 ns after the K-th ``pclk`` edge. Both edges of the reset are
+  kept at least 10 ps from every clock edge.
+- From the instant of the release, the segment's first span is presented
+  unless the segment waits for a commit of its own, and an APB access is
+  started whose setup phase is the first ``pclk`` edge after the release, or
+  the second in every other cut. After an APB reset the access is a write to
+  a shadow register (``0x174``, ``0x220``, ``0x258`` and ``0x10C`` in turn),
+  read back and restored. After a core reset alone it is a STATUS read, or
+  in the segment that commits the write to ``CTRL``, which must complete no
+  earlier than the sixth ``pclk`` edge after the release.
+- After each cut STATUS must read COMMIT_BUSY 0, and DEFAULTS 1 after a
+  core reset until the next commit. Every shadow register must read as
+  written, or at its default after an APB reset. The rest of the segment is
+  then played as in its case.
+
+Everything else is judged as in the other runs. After a core reset every
+beat must be the one that the model gives for the defaults, so a commit
+that the core carried out after the release would show. After an APB reset
+alone the beats of the segment must all match ``beats.hex`` (the commit was
+carried out) or all ``beats_alt.hex`` (it was lost).
+
+The script first runs each case once with the reset 2.5 ns after the first
+``pclk`` edge that follows the STATUS read that returns COMMIT_BUSY at 0.
+This gives the window of each cut, from the toggle edge to that read's setup
+edge. STATUS is read every second ``pclk`` edge, so the window ends up to two
+edges after the acknowledge has crossed back. The sweep then runs every
+``clk`` offset from 0 to the longest window plus one ``pclk`` period (11
+edges), and every ``pclk`` offset from 0 to the longest window plus one
+edge, for traffic seeds 1 and 2. A run is a miss when the simulator does not
+exit with 0, runs past its time-out (300 s), does not end with
+``BENCH PASS``, prints an error, makes fewer or more cuts than the measuring
+run, or puts a reset or the first access on another edge than asked. Every
+miss is listed with its offset in the summary and in
+``build/reset_sweep/results.csv``, and the sweep then fails. The last sweep
+is recorded in the run record *Reset sweep*.
 
 Figures
 -------
@@ -220,3 +286,31 @@ Two earlier survivors got tests: a CTRL write held over a core-reset release
 must complete no earlier than the sixth ``pclk`` edge after ``rst_n`` rises,
 and the third segment of the groups case keeps a tile's dispatch queue full
 while the dispatcher holds the next group.
+
+Limitations
+-----------
+
+These parts of the specification are tested only in part:
+
+- CI asserts the APB reset at three points of a commit transfer in each
+  run, and the core reset at none. Every cycle of the transfer is covered
+  only by the reset sweep, which runs outside CI.
+- The sweep's window is measured in a run whose resets come after each
+  transfer. The second and third cuts of a sweep run follow an earlier cut,
+  so their transfers may differ. The 18 measured windows (three cuts of
+  three cases with two seeds) end at 53 or 54 ``clk`` edges.
+- A core reset returns the active set to the defaults whether the cut
+  commit was copied or not, so the copy itself cannot be seen at the ports
+  in the core sweeps. What is checked is that no commit follows the release.
+- The flag-35 commits rewrite the descriptors with their active values and
+  change only the matrix, so a commit that copied part of the descriptors
+  would not show.
+- One reset alone is never applied from a random start state, because the
+  other domain would keep its random state, which the specification does
+  not define. The random start is cleared by both resets together.
+- In the reset_both sweep, the beats of the segment before segment 4 have
+  all been taken at most of the later offsets (91 of 145 runs), so that cut
+  is not in mid-traffic there.
+- Resets longer than the minimum are in the CI runs only, and the sweep
+  runs on RTL only. The sign-off's gate-level check repeats the CI runs on
+  the netlists, not the sweep.

@@ -8,7 +8,8 @@ TOP_HANDOFF := $(TOP_HANDOFF_RESULTS)
 OWN_CHECKS := own-scan-tile own-scan-top own-reset-tile own-reset-top own-flat-timing own-port-skew \
   own-loop-report own-vt-share
 
-.PHONY: signoff signoff-builds signoff-tile signoff-top own-checks $(OWN_CHECKS)
+.PHONY: signoff signoff-builds signoff-tile signoff-top own-checks $(OWN_CHECKS) own-reset-tile-synth \
+  own-reset-top-synth
 
 signoff:
 	@failed=""; \
@@ -38,11 +39,20 @@ own-scan-top:
 	  --top-netlist $(TOP_HANDOFF)/6_final.v
 
 own-reset-tile:
-	$(PYTHON_EXE) scripts/reset_xcheck.py --level tile --tile-netlist $(TILE_RESULTS)/1_2_yosys.v
+	$(PYTHON_EXE) scripts/reset_xcheck.py --level tile --tile-netlist $(TILE_HANDOFF)/6_final.v
 
 own-reset-top:
+	$(PYTHON_EXE) scripts/reset_xcheck.py --level top --tile-netlist $(TILE_HANDOFF)/6_final.v \
+	  --top-netlist $(TOP_HANDOFF)/6_final.v
+
+# the same on the synthesised netlists, outside make signoff
+own-reset-tile-synth:
+	$(PYTHON_EXE) scripts/reset_xcheck.py --level tile --tile-netlist $(TILE_RESULTS)/1_2_yosys.v \
+	  --work build/sim_own/reset_tile_synth
+
+own-reset-top-synth:
 	$(PYTHON_EXE) scripts/reset_xcheck.py --level top --tile-netlist $(TILE_RESULTS)/1_2_yosys.v \
-	  --top-netlist $(TOP_RESULTS)/1_2_yosys.v
+	  --top-netlist $(TOP_RESULTS)/1_2_yosys.v --work build/sim_own/reset_top_synth
 
 own-flat-timing:
 	$(PYTHON_EXE) scripts/flat_timing.py --level top --top-netlist $(TOP_HANDOFF)/6_final.v \
@@ -59,3 +69,10 @@ own-loop-report:
 own-vt-share:
 	$(PYTHON_EXE) scripts/vt_share.py --netlist cancale_tile=$(TILE_HANDOFF)/6_final.v \
 	  cancale_tex=$(TOP_HANDOFF)/6_final.v
+
+# the testbench's resets swept over every cycle of the commit transfer, a
+# bench run of its own that neither CI nor make signoff runs
+RESET_SWEEP_THREADS ?= 4
+.PHONY: reset-sweep
+reset-sweep:
+	$(PYTHON_EXE) scripts/reset_sweep.py --threads $(RESET_SWEEP_THREADS) --work build/reset_sweep

@@ -1,15 +1,13 @@
 #!/usr/bin/env python3
 import argparse
 import os
+import re
 import sys
 import time
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from scan_shift import SRAM_MODEL, CheckError, load, resolve, run, write_cell_models
-
-TILE_SYNTH = "build/tile/results/asap7/cancale_tile/base/1_2_yosys.v"
-TOP_SYNTH = "build/top/results/asap7/cancale_tex/base/1_2_yosys.v"
 
 # outputs that must be known after reset, data known while its valid is
 # high, and outputs left free
@@ -28,6 +26,8 @@ FORCED_LOW = {
     "cancale_tex": ["span_ready", "l1_req_valid", "l1_ret_credit", "tex_valid"],
     "cancale_tile": [],
 }
+
+SUPPLY_PIN = re.compile(r"\s*\.(?:VDD|VSS)\(\s*\w+\s*\)\s*,?")
 
 CLK_PERIOD_NS = 0.938
 PCLK_PERIOD_NS = 10.0
@@ -148,11 +148,26 @@ def testbench(top, reset_ns, after_cycles, skip_reset):
     return "\n".join(lines) + "\n"
 
 
+# A netlist written with its physical cells connects every cell's supply pins.
+# They are removed in a copy, so that taps and fillers become instances
+# without pins and get empty modules.
+def without_supply_pins(path, work):
+    with open(path) as handle:
+        text = handle.read()
+    if not SUPPLY_PIN.search(text):
+        return path
+    text = re.sub(r",(\s*\))", r"\1", SUPPLY_PIN.sub("", text))
+    copy = os.path.join(work, os.path.basename(path))
+    with open(copy, "w") as handle:
+        handle.write(text)
+    return copy
+
+
 def main():
     parser = argparse.ArgumentParser(description="four-state reset simulation of a netlist in Icarus")
     parser.add_argument("--level", choices=("tile", "top"), required=True)
-    parser.add_argument("--tile-netlist", default=TILE_SYNTH)
-    parser.add_argument("--top-netlist", default=TOP_SYNTH)
+    parser.add_argument("--tile-netlist", required=True)
+    parser.add_argument("--top-netlist", help="needed with --level top")
     parser.add_argument("--work", default=None, help="build folder, default build/sim_own/reset_LEVEL")
     parser.add_argument("--reset-ns", type=float, default=RESET_NS, help="length of each reset")
     parser.add_argument("--cycles", type=int, default=200, help="clk cycles checked after each release")
@@ -160,10 +175,17 @@ def main():
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
 
+    if args.level == "top" and not args.top_netlist:
+        raise CheckError("--level top needs --top-netlist")
     work = resolve(args.work or f"build/sim_own/reset_{args.level}")
     os.makedirs(work, exist_ok=True)
     started = time.time()
     netlists = [resolve(args.tile_netlist)] + ([resolve(args.top_netlist)] if args.level == "top" else [])
+    for path in netlists:
+        if not os.path.isfile(path):
+            raise CheckError(f"netlist {path} not found")
+    given = netlists
+    netlists = [without_supply_pins(path, work) for path in given]
     modules, cells, _, physical = load(netlists)
     top_name = "cancale_tex" if args.level == "top" else "cancale_tile"
     if top_name not in modules:
@@ -182,7 +204,7 @@ def main():
     compiled = time.time()
     status, output = run(["vvp", "-n", image], os.path.join(work, "sim.log"), args.timeout)
     finished = time.time()
-    print(f"{top_name} on {' '.join(netlists)}")
+    print(f"{top_name} on {' '.join(given)}")
     print(f"iverilog {compiled - started:.0f} s, vvp {finished - compiled:.0f} s")
     for line in output.splitlines()[1:]:
         if "ns " in line or line.startswith(("checked", "RESET XCHECK")) or "before reset" in line:

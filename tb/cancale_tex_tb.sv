@@ -108,6 +108,12 @@ module cancale_tex_tb;
   bit    latency_figures = 0;
   int    max_cycles = 200000;
 
+  // reset sweep over the commit transfer, run outside CI
+  bit    sweep = 0;
+  bit    sweep_measure = 0;
+  bit    sweep_on_pclk = 0;
+  int    sweep_offset = 0;
+
   logic [63:0] random_state = 64'h0123_4567_89ab_cdef;
   int          error_count = 0;
   bit          finished = 0;
@@ -166,6 +172,21 @@ module cancale_tex_tb;
   int          cut_segment = 0;
   int          core_reset_number = 0;
   int          reset_pulses [0:1] = '{0, 0};
+  real         apb_setup_time = 0.0;
+
+  // reset sweep
+  int          sweep_cut_number = 0;
+  int          sweep_segment = 0;
+  bit          sweep_core = 0;
+  bit          sweep_apb = 0;
+  bit          sweep_asserted = 0;
+  bit          sweep_released = 0;
+  bit          sweep_window_read = 0;
+  real         sweep_toggle_time = 0.0;
+  real         sweep_assert_time = 0.0;
+  bit          written_ahead [0:MAX_SEGMENTS-1];
+  bit          span_offer_now = 0;
+  bit          spans_offered = 0;
 
   // $finish takes effect at the end of the time step, so the caller stops here
   task automatic finish_run();
@@ -202,6 +223,7 @@ module cancale_tex_tb;
   // every other reset of each pin is at the minimum length
   function automatic real reset_length_ns(input bit core);
     reset_pulses[core]++;
+    if (sweep) return RESET_MIN_NS;
     if (reset_pulses[core] % 2 == 1) return RESET_MIN_NS;
     return RESET_MIN_NS + real'(random_range(1, 4000)) / 10.0;
   endfunction
@@ -305,6 +327,7 @@ module cancale_tex_tb;
     apb_paddr = address;
     apb_pwdata = data;
     @(posedge pclk);
+    apb_setup_time = $realtime;
     #(APB_SKEW_NS);
     if (presetn !== 1'b1) return;
     apb_penable = 1'b1;
@@ -462,7 +485,7 @@ module cancale_tex_tb;
       if (!core && defaults_expected == 1) defaults_expected = 2;
     end
     if (core) begin
-      avoid_clk_edge();
+      if (!sweep) avoid_clk_edge();
       rst_n = 1'b0;
       beat_index = segment_first_beat[segment];
       for (int t = 0; t < 8; t++) u_l1.restart(t, segment_tile_start[segment][t]);
@@ -610,6 +633,213 @@ module cancale_tex_tb;
     read_status(0, value, completed);
   endtask
 
+  // reset sweep
+  // A sweep run writes CTRL right after the spans of the segment before a
+  // reset, while they are still in the tiles, and asserts the reset a set
+  // number of clk or pclk edges after the pclk edge that takes the write.
+  function automatic bit sweep_cut(input int segment);
+    return sweep && (segments[segment][32] || (segments[segment][34] && segments[segment][35]));
+  endfunction
+
+  // the commit that the reset cuts is the segment's own, so its writes go first
+  function automatic bit writes_ahead(input int segment);
+    return segments[segment][34] && (segments[segment][35] || (segments[segment][32] && !segments[segment][33]));
+  endfunction
+
+  task automatic offer_segment_spans(input int segment);
+    if (sweep && segment + 1 < segment_count && sweep_cut(segment + 1) && writes_ahead(segment + 1)) begin
+      write_registers(segment + 1);
+      written_ahead[segment + 1] = 1;
+    end
+    offer_spans(segment);
+  endtask
+
+  function automatic int edges_between(input real from, input real to, input real first, input real period);
+    return int'($floor((to - first) / period)) - int'($floor((from - first) / period));
+  endfunction
+
+  function automatic bit clear_of_edges(input real at);
+    real clk_phase;
+    real pclk_phase;
+    clk_phase = at - (period_ns / 2.0) * $floor(at / (period_ns / 2.0));
+    pclk_phase = at - PCLK_PHASE_NS - PCLK_PERIOD_NS * $floor((at - PCLK_PHASE_NS) / PCLK_PERIOD_NS);
+    return clk_phase > 0.01 && clk_phase < period_ns / 2.0 - 0.01 && pclk_phase > 0.01 && pclk_phase < PCLK_PERIOD_NS - 0.01;
+  endfunction
+
+  task automatic sweep_reset();
+    fork
+      begin
+        real toggle_time;
+        real assert_time;
+        real first_clk_edge;
+        int tries;
+        string reset_name;
+        string clock_name;
+        string offset_name;
+
+        // the edge that completes the CTRL write flips the request toggle
+        forever begin
+          @(posedge pclk);
+          if (apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pwrite === 1'b1 && apb_paddr == CTRL &&
+              apb_pready === 1'b1) break;
+        end
+        toggle_time = $realtime;
+        sweep_toggle_time = toggle_time;
+
+        if (sweep_measure) begin
+          wait (sweep_window_read);
+          @(posedge pclk);
+          assert_time = $realtime + 2.5;
+        end else if (sweep_on_pclk) begin
+          assert_time = toggle_time + real'(sweep_offset) * PCLK_PERIOD_NS + 2.5;
+        end else begin
+          first_clk_edge = period_ns / 2.0 + period_ns * ($floor((toggle_time - period_ns / 2.0) / period_ns) + 1.0);
+          if (sweep_offset == 0) assert_time = (toggle_time + first_clk_edge) / 2.0;
+          else assert_time = first_clk_edge + real'(sweep_offset - 1) * period_ns + period_ns / 4.0;
+        end
+
+        // neither edge of the reset may fall on a clock edge
+        tries = 0;
+        while ((!clear_of_edges(assert_time) || !clear_of_edges(assert_time + RESET_MIN_NS)) && tries < 40) begin
+          assert_time += 0.01;
+          tries++;
+        end
+        #(assert_time - $realtime);
+
+        reset_name = "apb";
+        if (sweep_core) reset_name = sweep_apb ? "both" : "core";
+        clock_name = "clk";
+        if (sweep_on_pclk) clock_name = "pclk";
+        offset_name = "after";
+        if (!sweep_measure) offset_name = $sformatf("%0d", sweep_offset);
+        $display("SWEEP cut %0d segment %0d reset %s clock %s offset %s: %0d clk edges, %0d pclk edges after the toggle, %s",
+                 sweep_cut_number, sweep_segment, reset_name, clock_name, offset_name,
+                 edges_between(toggle_time, $realtime, period_ns / 2.0, period_ns),
+                 edges_between(toggle_time, $realtime, PCLK_PHASE_NS, PCLK_PERIOD_NS),
+                 $sformatf("%0d beats and %0d line requests outstanding", segment_first_beat[sweep_segment] - beat_index,
+                           u_l1.queue_count));
+        sweep_asserted = 1;
+        sweep_assert_time = $realtime;
+        assert_resets(sweep_core, sweep_apb, sweep_segment);
+        #(assert_time + RESET_MIN_NS - $realtime);
+        if (sweep_apb) release_apb();
+        if (sweep_core) release_core();
+        sweep_released = 1;
+      end
+    join_none
+  endtask
+
+  task automatic cut_by_reset(input int segment, input bit core, input bit apb);
+    logic [31:0] value;
+    logic [11:0] pattern_address;
+    logic [31:0] pattern_saved;
+    logic [11:0] addresses [0:3];
+    bit completed;
+    bit with_commit;
+    bit spans_now;
+    bit cleared;
+    real release_time;
+    int first_setup_edge;
+    int polls;
+    string busy_name;
+    with_commit = segments[segment][34];
+    if (writes_ahead(segment) && !written_ahead[segment]) write_registers(segment);
+
+    sweep_segment = segment;
+    sweep_core = core;
+    sweep_apb = apb;
+    sweep_asserted = 0;
+    sweep_released = 0;
+    sweep_window_read = 0;
+    sweep_reset();
+    apb_write(CTRL, 32'h1, completed);
+
+    // poll until the commit is done or the reset asserts
+    polls = 0;
+    cleared = 0;
+    commit_polling = 1;
+    while (!sweep_asserted) begin
+      read_status(2, value, completed);
+      if (completed && value[0] === 1'b0) begin
+        if (sweep_measure) begin
+          $display("SWEEP window %0d segment %0d: COMMIT_BUSY read 0 at %0d clk edges, %0d pclk edges after the toggle",
+                   sweep_cut_number, segment, edges_between(sweep_toggle_time, apb_setup_time, period_ns / 2.0, period_ns),
+                   edges_between(sweep_toggle_time, apb_setup_time, PCLK_PHASE_NS, PCLK_PERIOD_NS));
+          sweep_window_read = 1;
+        end
+        cleared = !sweep_asserted || apb_setup_time < sweep_assert_time;
+        break;
+      end
+      polls++;
+      if (polls > 1000) begin
+        fail("STATUS.COMMIT_BUSY never cleared");
+        finish_run();
+      end
+    end
+    commit_polling = 0;
+    wait (sweep_released);
+    release_time = $realtime;
+
+    // a span from the release on, unless the segment waits for a commit
+    spans_now = !with_commit || segments[segment][35];
+    spans_offered = 0;
+    if (spans_now) begin
+      span_offer_now = 1;
+      fork
+        begin
+          offer_spans(sweep_segment);
+          spans_offered = 1;
+        end
+      join_none
+    end
+
+    // an APB access set up at the first or the second pclk edge after the release
+    if ((sweep_offset + sweep_cut_number) % 2 == 0) apb_edge_time = $realtime;
+    addresses = '{12'h174, 12'h220, 12'h258, 12'h10c};
+    pattern_address = addresses[sweep_cut_number % 4];
+    pattern_saved = shadow_model[pattern_address >> 2];
+    if (core && !apb && with_commit) apb_write(CTRL, 32'h1, completed);
+    else if (core && !apb) read_status(0, value, completed);
+    else apb_write(pattern_address, 32'h5a5a_a5a5 ^ 32'(sweep_cut_number), completed);
+    first_setup_edge = edges_between(release_time, apb_setup_time, PCLK_PHASE_NS, PCLK_PERIOD_NS);
+    if (!completed) fail("the APB access in the first cycle after the reset did not complete");
+
+    if (core && !apb && with_commit) begin
+      if (pclk_edges - core_release_edge < 6) begin
+        fail($sformatf("CTRL write completed at pclk edge %0d after the core reset release, expected edge 6 or later",
+                       pclk_edges - core_release_edge));
+      end
+      wait_commit_done(0);
+      defaults_expected = 0;
+    end else if (core && !apb) begin
+      apb_write(pattern_address, 32'h5a5a_a5a5 ^ 32'(sweep_cut_number), completed);
+      apb_read(pattern_address, value, completed);
+      apb_write(pattern_address, pattern_saved, completed);
+    end else begin
+      apb_read(pattern_address, value, completed);
+      apb_write(pattern_address, pattern_saved, completed);
+    end
+    read_status(0, value, completed);
+    read_all_registers();
+    busy_name = "not seen clear";
+    if (cleared) busy_name = "seen clear";
+    $display("SWEEP cut %0d done: COMMIT_BUSY %s when the reset asserted, first access set up at pclk edge %0d after the release",
+             sweep_cut_number, busy_name, first_setup_edge);
+    sweep_cut_number++;
+
+    if (spans_now) wait (spans_offered);
+    if (core && !with_commit) begin
+      read_status(0, value, completed);
+      write_registers(segment);
+    end else if (core && apb) begin
+      write_registers(segment);
+      commit();
+      offer_segment_spans(segment);
+    end else if (core) begin
+      offer_segment_spans(segment);
+    end
+  endtask
+
   // spans
   task automatic offer_spans(input int segment);
     bit at_edge;
@@ -624,6 +854,8 @@ module cancale_tex_tb;
           repeat (gap) @(posedge clk);
           #(CLK_SKEW_NS);
         end
+      end else if (span_offer_now) begin
+        span_offer_now = 0;
       end else begin
         repeat (gap + 1) @(posedge clk);
         #(CLK_SKEW_NS);
@@ -669,6 +901,10 @@ module cancale_tex_tb;
 
     // with flag 35 the APB reset is the one that cuts the commit
     if (cut) apb = 0;
+    if (sweep_cut(segment)) begin
+      cut_by_reset(segment, core, flags[33]);
+      return;
+    end
     if (core || apb) repeat (random_range(0, 24)) @(posedge clk);
     if (core && !apb && with_commit && !cut) begin
       core_reset_around_commit(segment);
@@ -685,14 +921,14 @@ module cancale_tex_tb;
     end else if (with_commit) begin
       write_registers(segment);
       commit();
-      offer_spans(segment);
+      offer_segment_spans(segment);
     end else if (core) begin
       offer_spans(segment);
       read_status(0, value, completed);
       write_registers(segment);
     end else begin
       write_registers(segment);
-      offer_spans(segment);
+      offer_segment_spans(segment);
     end
   endtask
 
@@ -853,6 +1089,7 @@ module cancale_tex_tb;
       present_cycle[b] = -1;
       take_cycle[b] = -1;
     end
+    for (int s = 0; s < segment_count; s++) written_ahead[s] = 0;
     for (int s = 0; s < segment_count; s++) begin
       if (segments[s][34] && segments[s][35]) cut_commit_total++;
     end
@@ -911,6 +1148,14 @@ module cancale_tex_tb;
         tex_ready_percent = 85;
         readback_after_apb_reset = 1;
       end
+      "sweep_core", "sweep_apb", "sweep_both": begin
+        case_name = {"reset_", test_name.substr(6, test_name.len() - 1)};
+        tex_ready_mode = 1;
+        tex_ready_percent = 85;
+        readback_after_apb_reset = 1;
+        apb_first_access = 1;
+        sweep = 1;
+      end
       "random": begin
         case_name = "random";
         tex_ready_mode = 1;
@@ -924,6 +1169,16 @@ module cancale_tex_tb;
         finish_run();
       end
     endcase
+    if (sweep) begin
+      string clock_name;
+      sweep_measure = !$value$plusargs("sweep_offset=%d", sweep_offset);
+      if (!$value$plusargs("sweep_clock=%s", clock_name)) clock_name = "clk";
+      if ((clock_name != "clk" && clock_name != "pclk") || sweep_offset < 0) begin
+        fail($sformatf("sweep clock '%s' or offset %0d is not known", clock_name, sweep_offset));
+        finish_run();
+      end
+      sweep_on_pclk = clock_name == "pclk";
+    end
     void'($value$plusargs("case=%s", case_name));
     if (!$value$plusargs("case_root=%s", case_dir)) case_dir = "tests/cases";
     case_dir = {case_dir, "/", case_name};
@@ -1142,7 +1397,7 @@ module cancale_tex_tb;
     rst_n = 1'b0;
     presetn = 1'b0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    random_start = test_name == "reset_both";
+    random_start = test_name == "reset_both" || test_name.substr(0, 5) == "sweep_";
     if (random_start) begin
       rst_n = 1'b1;
       presetn = 1'b1;
@@ -1207,6 +1462,17 @@ module cancale_tex_tb;
       end
     end
     read_status(0, value, completed);
+    if (sweep) begin
+      for (int s = 0; s < segment_count; s++) begin
+        if (segments[s][35] && segment_first_beat[s] < segment_first_beat[s + 1]) begin
+          string outcome;
+          outcome = "beats_alt.hex, commit lost";
+          if (segment_main_match[s]) outcome = "beats.hex, commit carried out";
+          if (segment_main_match[s] && segment_alt_match[s]) outcome = "both files";
+          $display("SWEEP segment %0d: beats match %s", s, outcome);
+        end
+      end
+    end
     report_figures();
     $display("%0d beats, %0d requests, %0d returns, %0d core resets", beat_index, u_l1.accepted_count,
              u_l1.returned_count, core_reset_number);
