@@ -22,7 +22,8 @@ TILE_RESULTS := build/tile/results/asap7/cancale_tile/$(TILE_VARIANT)
 TILE_STAMPS := build/tile/stamps/$(TILE_VARIANT)
 TILE_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/tile/*.sv))
 
-TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# the flow's steps must run one after another, whatever -j the caller gives
+TILE_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(TILE_WORK) FLOW_VARIANT=$(TILE_VARIANT) \
   NUM_CORES=$(NUM_CORES) TILE_LANES=$(TILE_LANES) TILE_RTL="$(abspath $(TILE_RTL))"
 
@@ -40,6 +41,7 @@ TILE_SYNTH_INPUTS := $(TILE_RTL)
 TILE_FLOORPLAN_INPUTS := flow/tile/pins.tcl flow/tile/floorplan.tcl flow/tile/pdn.tcl \
   flow/common/scan_swap.tcl constraints/tile/func.sdc
 TILE_PLACE_INPUTS := flow/common/scan_stitch.tcl flow/common/supply_connect.tcl
+TILE_GLOBAL_PLACE_INPUTS := $(TILE_PLACE_INPUTS) flow/common/global_place_supplies.tcl
 TILE_CTS_INPUTS := flow/tile/clock_tree.tcl flow/common/macro_clock_detach.tcl flow/common/cts_repair.tcl \
   flow/common/scan_reorder.tcl \
   constraints/tile/func.sdc
@@ -63,8 +65,8 @@ define staged
 	fi
 endef
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-eco tile-views \
-  tile-abstract tile-checks tile-timing check-floorplan ci-flow
+.PHONY: tile-synth tile-floorplan tile-place tile-global-place tile-cts tile-grt tile-route tile-final tile-eco tile-views \
+  tile-abstract tile-checks tile-timing check-floorplan ci-flow ci-tile-checks ci-check-floorplan
 
 tile-synth:
 	$(call staged,$(TILE_STAMPS)/synth,$(TILE_SYNTH_INPUTS),,$(TILE_SETTINGS),$(TILE_ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys do-1_synth,$(TILE_SYNTH_CONFIG))
@@ -74,6 +76,12 @@ tile-floorplan: tile-synth
 
 tile-place: tile-floorplan
 	$(call staged,$(TILE_STAMPS)/place,$(TILE_PLACE_INPUTS),$(TILE_STAMPS)/floorplan,$(TILE_SETTINGS),$(TILE_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-place,$(TILE_PLACE_CONFIG))
+
+# global placement alone, with the chains stitched, for CI. The full flow
+# connects supplies after detailed placement, so a copy of this database
+# (3_global_place) gets the same connections for the placed checks.
+tile-global-place: tile-floorplan
+	$(call staged,$(TILE_STAMPS)/global_place,$(TILE_GLOBAL_PLACE_INPUTS),$(TILE_STAMPS)/floorplan,$(TILE_SETTINGS),$(TILE_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && $(TILE_ORFS) RUN_SCRIPT=$(CURDIR)/flow/common/global_place_supplies.tcl RUN_LOG_NAME_STEM=3_global_place run,$(TILE_PLACE_CONFIG))
 
 tile-cts: tile-place
 	$(call staged,$(TILE_STAMPS)/cts,$(TILE_CTS_INPUTS),$(TILE_STAMPS)/place,$(TILE_SETTINGS),$(TILE_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-cts,$(TILE_CTS_CONFIG))
@@ -118,13 +126,19 @@ tile-abstract: tile-place
 # unconstrained endpoints, constraints that match nothing, macros and
 # supplies. Endpoints are judged in func alone: with test_mode held at 1 in
 # shift, OpenSTA passes no clock edge through a clock gate, so the gated
-# registers show as unclocked there.
-tile-checks: tile-place
+# registers show as unclocked there. Cell legality is judged only where
+# detailed placement has run.
+# $(1) stage, $(2) 1 after detailed placement, else 0, $(3) log name
+define tile_checks
 	for mode in func shift; do \
-	  $(TILE_ORFS) DONT_USE_CELLS='$(DONT_USE)' CHECK_STAGE=3_place CHECK_SDC=$(CURDIR)/constraints/tile/$$mode.sdc \
+	  $(TILE_ORFS) DONT_USE_CELLS='$(DONT_USE)' CHECK_STAGE=$(1) CHECK_LEGAL=$(2) CHECK_SDC=$(CURDIR)/constraints/tile/$$mode.sdc \
 	    CHECK_ENDPOINTS=$$([ $$mode = func ] && echo 1 || echo 0) \
-	    RUN_SCRIPT=$(CURDIR)/flow/common/placed_checks.tcl RUN_LOG_NAME_STEM=placed_checks_$$mode run || exit 1; \
+	    RUN_SCRIPT=$(CURDIR)/flow/common/placed_checks.tcl RUN_LOG_NAME_STEM=$(3)_$$mode run || exit 1; \
 	done
+endef
+
+tile-checks: tile-place
+	$(call tile_checks,3_place,1,placed_checks)
 
 # slow-corner timing of the placed tile, with the ten worst paths and the
 # alignment loop's
@@ -135,11 +149,19 @@ tile-timing: tile-place
 	  RUN_SCRIPT=$(CURDIR)/flow/common/timing_report.tcl RUN_LOG_NAME_STEM=timing_report run
 	head -40 build/tile/reports/asap7/cancale_tile/$(TILE_VARIANT)/3_place_timing.txt
 
+TILE_CHECKED_STAGE ?= 3_place
 check-floorplan:
-	$(PYTHON_EXE) scripts/check_floorplan.py --config flow/tile/config.mk --results $(TILE_RESULTS)
+	$(PYTHON_EXE) scripts/check_floorplan.py --config flow/tile/config.mk --results $(TILE_RESULTS) \
+	  --placed $(TILE_CHECKED_STAGE).odb
 
-ci-flow: tile-place tile-checks
-	$(MAKE) --no-print-directory check-floorplan
+# CI's flow, up to global placement, and its checks
+ci-flow: ci-tile-checks ci-check-floorplan
+
+ci-tile-checks: tile-global-place
+	$(call tile_checks,3_global_place,0,global_place_checks)
+
+ci-check-floorplan: tile-global-place
+	$(MAKE) --no-print-directory check-floorplan TILE_CHECKED_STAGE=3_global_place
 
 # top level. Its rules come from flow/top/top.mk, which can reuse staged,
 # DONT_USE, NUM_CORES and the tile's views below.

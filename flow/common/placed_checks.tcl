@@ -73,8 +73,18 @@ foreach inst [$block getInsts] {
   }
   lappend macros $inst
 }
-if { [catch { check_placement -verbose } message] } {
-  lappend failures "check_placement: $message"
+
+# cells sit on rows and rails only after detailed placement. Before it,
+# their legality is not judged and the grid check leaves them out.
+set legal [expr { ![info exists ::env(CHECK_LEGAL)] || $::env(CHECK_LEGAL) }]
+if { $legal } {
+  if { [catch { check_placement -verbose } message] } {
+    lappend failures "check_placement: $message"
+  }
+  set grid_options {}
+} else {
+  puts "not judged on $::env(CHECK_STAGE): cell legality and rail contacts"
+  set grid_options -floorplanning
 }
 
 # every supply pin on a supply net of its kind, and the grid whole
@@ -99,7 +109,7 @@ if { $unconnected > 20 } {
 }
 foreach net [$block getNets] {
   if { [$net getSigType] in {POWER GROUND} } {
-    if { [catch { check_power_grid -net [$net getName] } message] } {
+    if { [catch { check_power_grid -net [$net getName] {*}$grid_options } message] } {
       lappend failures "check_power_grid [$net getName]: $message"
     }
   }
