@@ -8,7 +8,8 @@ foreach lib $::env(TYPICAL_LIB_FILES) {
 read_db $::env(HANDOFF_DB)
 
 # abstract and netlists
-write_abstract_lef -bloat_occupied_layers $out/$design.lef
+source [file join [file dirname [info script]] abstract_lef.tcl]
+write_outline_abstract $out/$design.lef
 write_verilog -remove_cells [find_physical_only_masters] $out/$design.v
 write_verilog -include_pwr_gnd $out/${design}_physical.v
 
