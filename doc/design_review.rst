@@ -184,5 +184,8 @@ run is in the README.
        funnel, so the loop is the pointer add, the compare and the residue
        load enable. The shifter takes the registered pointer and feeds the
        extraction register. Residue and pointer still update in one cycle.
-     - the alignment-loop report of the placed tile (worst loop path
-       +138 ps at SS), and every testbench run through the extraction
+     - the run record *Alignment loop report* (``make own-loop-report`` on
+       the routed tile's ECO database), whose worst loop path,
+       ``residue_pair`` to ``pointer[0]``, has +159.2 ps of slack at SS
+       (17.0% of the period) through 12 cells with no SLVT cell, and every
+       testbench run through the extraction

@@ -220,32 +220,96 @@ Tile outline
 Trial synthesis gives 31,435 cells and 4,379 um2 of cell area for a tile with
 LANES = 2, and 24,316 cells with LANES = 1. One lane would halve the pixel
 rate to 8 per clock, so LANES stays 2, 31% over the first estimate and within
-the ceiling of 48,000. At 58% starting utilisation and a height 1.27 times
-the width, the tile is 79.316 x 100.148 um. Its 804 signal pins stand on its
-north edge on M3 and M5, from ``pix_`` at the west end to ``ret_`` at the east
-end, next to the SRAM, which sits at R0 flush with the east and south core
-edges with its pins facing west and a 2 um keep-out. The tile routes on M2 to
-M6 and has its supply pins on M6.
+the ceiling of 48,000.
+
+The core is sized for 58% starting utilisation at a height 1.27 times the
+width, on whole rows and sites, and a margin of 1.08 um (four rows) is added
+on each side. The tile is 79.316 x 100.148 um, with its core rows from
+(1.080, 1.080) to (78.192, 98.820) um. The SRAM sits at R0 flush with the
+east and south core edges, its pins facing west toward the alignment
+network, with a 2 um keep-out on the sides that face the core. The tile
+routes on M2 to M6, and its supply pins are the M6 straps of its grid.
+
+All 804 signal pins stand on the north edge, west to east in the order of
+the data flow back from the SRAM: ``pix_`` over the matrix lanes, ``req_``,
+the clock, reset and test pins, ``disp_``, and ``ret_`` over the staging
+buffer beside the SRAM. A pin takes every second track of M3 (0.072 um
+apart) or of M5 (0.096 um apart) over the core's width, and an M5 pin keeps
+0.12 um clear of the M5 supply straps. This gives 1,788 slots, over which
+the pins are spread evenly.
 
 Die and spine
 ~~~~~~~~~~~~~
 
-Four tile columns with three 10 um channels and 2 um strips at the west and
-east edges give a width of 353.457 um, and 1.3 times the height fixes the
-height at 271.890 um. The south row sits at the core's lower edge, the north
-row is mirrored (MX) so that both pin edges face the spine, and the spine
-between them is 65.1 um tall. A 4.3 um strip of standard-cell rows above the
-north row holds the buffers of the 564 L1 pins, which stand on M7 above the
-spine's middle, so that the L1's driver sees a short wire and the port
-buffers drive the 100 um of M7 over the north tiles. The global router is
-given M8 at no capacity, because it closes the top routing layer over a
-macro whose obstructions reach the layer below. The west edge holds the span,
-APB, clock, reset, test and scan pins (223) at the spine, and the east edge
-the 482 filter pins.
+The die is built outward from the tile. Its core is a whole number of
+0.27 um rows, so that both tile rows sit on the row grid. Two tile rows
+(200.296 um), a 65 um spine and a 4.32 um north strip need 269.616 um, which
+rounds up to 999 rows (269.730 um). A margin of four rows (1.08 um) on each
+side makes the die 1,007 rows (271.890 um) tall. The die is exactly 1.3 times
+as wide, 353.457 um, since 1.3 row heights (0.351 um) are a whole number of
+nanometres. Four tile columns and three 10 um channels take 347.264 um of the
+351.297 um core width, which leaves 2.016 um at the west and east edges. Each
+column is then moved down to a multiple of 0.144 um, the least common
+multiple of the M3 and M5 pitches, so that the tiles' pins stand on the top's
+tracks as they do on the tile's own. Off the tracks, the detailed router
+found no access point for the tiles' clock pins.
 
-Between tile columns 2 and 3 the spine carries about 1,300 east-west nets on
-about 3,040 usable tracks of M2, M4 and M6 (43% in the global route of the
-placed top).
+The south row stands at the core's lower edge. The north row is mirrored
+(MX), so that both pin edges face the spine, and stands at the highest row
+boundary that leaves 4.32 um above it.
+
+=======================  ==============================================
+item                     value
+=======================  ==============================================
+die                      353.457 x 271.890 um
+core                     (1.080, 1.080) to (352.377, 270.810) um
+tile columns             x = 3.024, 92.304, 181.584, 271.008 um
+channels                 9.964, 9.964 and 10.108 um
+west and east strips     1.944 and 2.053 um
+south row (R0)           y = 1.080 to 101.228 um
+spine                    y = 101.228 to 166.320 um (65.092 um)
+north row (MX)           y = 166.320 to 266.468 um
+north strip              y = 266.468 to 270.810 um (4.342 um)
+=======================  ==============================================
+
+Rows in the channels and beside the tile rows are removed with their taps,
+so that every cell of the top is placed in the spine or the north strip and
+none has to be reached over a tile. The 2 um row halo around the tiles leaves
+225 full rows (60.75 um) in the spine and eight in the strip, with shorter
+rows in the channels at those heights. The output stage is placed in a 30 um
+band at the east end of the spine: the output register, its enable logic from
+``tex_ready`` and each output's driver chain at its pin's height, including
+the gate through which ``rst_n`` forces ``tex_valid`` low.
+
+The west edge holds the span, APB, clock, reset, test and scan pins (223, on
+M4), and the east edge the 482 filter pins (on M4 and M6 in turn). Both stand
+at the spine, from 2 um inside its edges. The 564 L1 pins stand on the north
+edge on M7, over the north tiles only, because a pin over a channel took its
+net down the channel on M3 and M5, whose resistance broke the slew limit.
+Each north tile has 1,051 free M7 tracks from 1 um inside its edges, once the
+tracks under the M7 supply straps and beside them are left out. The pins take
+every second free track, half on each side of the die's centre line
+(176.7 um, in the channel between tiles 5 and 6), which places them from
+129.744 to 223.824 um, over tiles 5 and 6. Each L1 port buffer stands in the
+north strip right below its pin, so that the L1's driver sees under a micron
+of wire, and drives the 100 um of M7 over its tile down to the spine.
+
+The tiles' obstructions end on M6, so M7 is the only signal layer over a
+tile. The global router closes the top routing layer over a macro whose
+obstructions reach the layer below, so it is given M8 at no capacity and
+finds M7 open over the tiles. Detailed routing is held to M2 to M7 (clocks
+M4 to M7). In the channels between the north tiles, M3 and M5 are closed to
+the global router, from 3 um inside one tile to 3 um inside the next. These
+channels hold no cells and no tile pins. A route down a channel is as short
+as M7 over a tile and needs fewer vias, so without the closure the router
+sends L1 nets there.
+
+The east-west nets between the tile columns cross the spine on M2, M4 and M6.
+M2 has seven tracks in each 0.27 um row, one of them over the rail, and M4
+and M6 have pitches of 0.048 and 0.064 um, so the spine's 65.092 um holds
+1,688, 1,356 and 1,017 tracks, about 3,050 after the global router's 25%
+derating. Their use between columns 2 and 3 is given in the run record *Top
+placement and global route on the placed tile*.
 
 RTL freeze
 ~~~~~~~~~~
@@ -261,9 +325,57 @@ IR drop
 ~~~~~~~
 
 The 3% per rail is split as 1% inside a tile and 2% in the top, since the
-drops add. The tile's grid has M1 rails and M5 and M6 straps at 5.4 um. The
-top's grid joins the tiles' M6 pins from M7 and carries M8 and M9 straps
-under the chip's bumps, which are taken as 50 um apart for each rail.
+drops add. The chip's bumps are taken as 50 um apart for each rail, and feed
+the top's M9 straps.
+
+Supply grid
+~~~~~~~~~~~
+
+Each strap entry below is a VDD and VSS pair, with the spacing between the
+two, repeated at the pitch. Sizes are in um, and the offsets are those given
+to pdngen.
+
+=====  ======  ===============================  =====  =======  =====  ======
+level  layer   use                              width  spacing  pitch  offset
+=====  ======  ===============================  =====  =======  =====  ======
+tile   M1, M2  rails along the row edges        0.018  -        0.54   0
+tile   M5      upright straps                   0.12   0.072    5.4    0.3
+tile   M6      straps, the tile's supply pins   0.288  0.096    5.4    0.513
+tile   M5      straps over the SRAM             0.12   0.072    2.16   0.5
+top    M1, M2  rails in the spine and strip     0.018  -        0.54   0
+top    M5      upright straps in the spine      0.12   0.072    5.4    1.5
+top    M7      straps over each tile            0.544  0.256    10.8   2.0
+top    M8      straps across the die            1.6    0.4      10.8   2.0
+top    M9      straps, the top's supply pins    1.6    0.4      10.8   2.0
+=====  ======  ===============================  =====  =======  =====  ======
+
+The rails repeat every two rows, one VDD and one VSS rail at alternate row
+edges. The tile's straps repeat every 5.4 um, and a pair takes 0.312 um of
+M5 and 0.672 um of M6 in each pitch, 6% and 12% of those layers.
+The tile joins M1 to M2, M2 to M5 through stacked vias, and M5 to M6. The
+SRAM's supply pins are M4 bars across its width, and the denser M5 straps
+over it pick up every bar and join the M6 straps above.
+
+The top's upper straps repeat every 10.8 um, twice the tile's pitch. In the
+spine, the cells' rails join upright M5 straps, which rise straight to the
+M8 straps. M6 and M7 carry no supply in the spine, so their tracks stay free
+for the buses. Over each tile, M7 straps 0.544 um wide, the widest in M7's
+width table, join the tile's M6 straps to M8. A pair takes 1.344 um of each
+10.8 um, and leaves about 150 of the 169 M7 tracks in each pitch to the
+buses that cross the tiles. M8 and M9 straps of 1.6 um cross the whole core,
+and M9 carries the top's supply pins.
+
+The via stacks from M5 to M8 in the spine are cut to eight rows. Where a
+0.12 um M5 strap crosses a 1.6 um M8 strap, pdngen fills the crossing with
+20 cuts of V5 and V6 and 21 of V7 at a 0.078 um pitch. Each row of cuts adds
+0.078 um to the M6 pads, which are about 0.078 n - 0.02 um tall for n rows.
+The full 20 rows give 1.54 um, over M6's maximum width of 0.64 um, and leave
+the end cuts of V7 without M7 beyond them. Eight rows give 0.6 um, the most
+that stays under 0.64 um, with M7 beyond every V7 cut. The floorplan stops
+when a supply shape on M6 is taller than 0.64 um or when no supply via
+reaches M6. The arrays from M6 to M7 over the tiles use the same 0.078 um cut
+pitch and those from M8 to M9 a 0.114 um pitch, since pdngen's default arrays
+break the deck's cut spacing on both.
 
 Clocks and resets
 -----------------
@@ -296,13 +408,85 @@ gate's clock arrives ahead of its registers by the gated branch, and
 together with the gate's setup that left ``tex_ready`` too little of its
 328 ps.
 
-Each tile's clock tree gives its registers 264 ps of insertion delay at SS.
-At the top the tiles' clock pins are driven by a balanced trunk of their own
-from the west clock pin, one buffer per tile column in the spine. The top's
-register tree is built without the tiles, and a chain of buffers at its root,
-common to every top register, brings its mean latency to the tiles' pin
-arrival plus their insertion delay, so that a spine register and the tile
-registers that it talks to are clocked together.
+Clock tree
+~~~~~~~~~~
+
+Each tile's tree is built by the tree builder from LVT BUFx12, with its wires
+estimated on M5. The SRAM's clock pins are taken off the net before the tree
+and get a BUFx12 of their own, fed from two levels above the nearest ungated
+register leaf, so the SRAM is clocked ahead of its registers. Its inputs need
+50 ps of hold, and its write port has over 250 ps of setup to spare. The
+tile's slow view gives its insertion delay as its clock tree path, which the
+top reads.
+
+The top's tree is built in three steps after placement:
+
+1. The tiles' clock pins are taken off ``clk``, and the tree builder builds a
+   tree of LVT BUFx12 for the top's registers alone.
+2. The tiles get a trunk of their own from the ``clk`` pin on the west edge.
+   A wire repeated at least every 80 um runs to the middle of the tile
+   columns, about 148 um from the pin, so it takes two BUFx12. A balanced
+   binary split along the spine then ends in one BUFx12 per column beside
+   the column's clock pins, which drives its south and north tile about
+   33 um away on either side. Every tile pin is five BUFx12 from the port,
+   and the branches differ only by the columns' 0.144 um steps.
+3. The register tree's root is moved behind a chain of BUFx12 beside the
+   port, common to every register, so the chain adds no skew. Buffers are
+   added one at a time, each measured after legalisation by its late
+   arrivals at SS with placement parasitics, on one register in eight. The
+   chain stops when the registers' mean arrival is within half a step (a
+   BUFx12 adds about 23 ps) of the tile pins' mean arrival plus the tiles'
+   insertion delay.
+
+A spine register and the tile registers that it talks to are then clocked
+together, as the tile's port budgets assume. The tree builder's own delay
+buffers, spread over its branches, reached the same latency with registers
+up to 86 ps apart at FF (run record *Top clock tree on the routed tile's
+views*, which also gives the arrivals that the tree reached).
+
+Output register clock
+~~~~~~~~~~~~~~~~~~~~~
+
+The output register drives ``tex_valid`` and ``tex_data`` and captures
+``tex_ready`` through its load enables, so its clock sets both 610 ps budgets
+of the filter port. Sign-off counts a port budget from the late arrival of
+one reference register, the ``clk`` register that stays nearest the mean
+arrival M of the top's ``clk`` registers at every corner, each register's
+arrival being taken midway between its early and late arrival. With the 5%
+derates of the func constraints that late arrival is 1.05 M, and the timer
+gives port paths no common-path credit against it. With the 28 ps setup
+uncertainty each direction has 938 - 610 - 28 = 300 ps. For an output
+register clocked at M + d, a ``tex_ready`` path is captured on the
+register's early arrival, 0.95 (M + d), and an output path is launched on
+its late arrival, 1.05 (M + d):
+
+=================================================  ======================
+path                                               time inside the block
+=================================================  ======================
+``tex_ready`` to the output register               300 - 0.1 M + 0.95 d
+output register to ``tex_valid`` and ``tex_data``  300 - 1.05 d
+=================================================  ======================
+
+At SS the reference register's late arrival was 546 ps in the hand-off's
+sign-off (run record *Top worst paths at sign-off*), so M is about 520 ps, and
+a register at the mean leaves ``tex_ready`` 52 ps less than the outputs. Each
+picosecond of delay moves 0.95 ps to ``tex_ready`` at a cost of 1.05 ps to the
+outputs, and the two are equal at d of about 26 ps. A leaf can only be delayed
+in whole steps of a BUFx12, about 25 ps at SS, so the leaves are aimed at
+M + 15 ps with a tolerance of 10 ps. After the tree, each leaf net of the
+output register whose registers arrive more than 10 ps before M + 15 ps gets a
+BUFx12 beside its registers, one more each round until no leaf does. M is
+measured again each round, since the register's 481 bits move it too. A
+delayed leaf thus ends between M + 5 and about M + 30 ps. At the early end
+``tex_ready`` has about 253 ps, at the late end the outputs have about 268 ps,
+and the leaf stays about 17 ps inside the 46.9 ps (5% of the period) that
+sign-off allows a port register from the mean.
+
+The later clock raises the hold requirement of ``tex_ready`` as well. Its
+shortest path to the register must cover 0.1 M + 1.05 d, the 8 ps hold
+uncertainty and the flop's hold time, which is about 92 ps before the hold
+time at the late end. The arrivals that the current build reaches at the
+output register are given in its run record.
 
 Scan
 ----

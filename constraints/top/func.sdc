@@ -57,10 +57,16 @@ set_output_delay {*}$apb_outside -min 0 [get_ports {apb_prdata[*] apb_pready apb
 # test and scan
 if {[info exists ::env(SCAN_CONTROLS_FREE)]} {
   # chain 18 shifts on pclk, the others on clk
-  set_input_delay {*}$outside -max 469 [get_ports -regexp {scan_in\[([0-9]|1[0-7])\]}]
-  set_input_delay {*}$outside -min 0 [get_ports -regexp {scan_in\[([0-9]|1[0-7])\]}]
-  set_output_delay {*}$outside -max 469 [get_ports -regexp {scan_out\[([0-9]|1[0-7])\]}]
-  set_output_delay {*}$outside -min 0 [get_ports -regexp {scan_out\[([0-9]|1[0-7])\]}]
+  set clk_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
+    scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]
+    scan_in[16] scan_in[17]}]
+  set clk_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
+    scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]
+    scan_out[15] scan_out[16] scan_out[17]}]
+  set_input_delay {*}$outside -max 469 $clk_scan_in
+  set_input_delay {*}$outside -min 0 $clk_scan_in
+  set_output_delay {*}$outside -max 469 $clk_scan_out
+  set_output_delay {*}$outside -min 0 $clk_scan_out
   set_input_delay {*}$apb_outside -max 469 [get_ports {scan_in[18]}]
   set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[18]}]
   set_output_delay {*}$apb_outside -max 469 [get_ports {scan_out[18]}]

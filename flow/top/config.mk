@@ -42,6 +42,7 @@ export MACRO_PLACEMENT_TCL = $(TOP_ROOT)/flow/top/tiles.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(TOP_ROOT)/flow/top/pdn.tcl
+export POST_PDN_TCL = $(TOP_ROOT)/flow/top/pdn_check.tcl
 export POST_FLOORPLAN_TCL = $(TOP_ROOT)/flow/common/scan_swap.tcl
 
 # scan, two clk chains and one pclk chain on scan_in[18:16]
@@ -77,13 +78,29 @@ export PRE_CTS_TCL = $(TOP_ROOT)/flow/top/clock_tree.tcl
 # timing repair after the tree, once the port budgets follow it
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_ROOT)/flow/top/cts_repair.tcl
-export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+# output register leaves no more than 10 ps before 15 ps after the mean arrival
+export TOP_OUTPUT_CLOCK_CELL = BUFx12_ASAP7_75t_L
+export TOP_OUTPUT_CLOCK_OFFSET = 15
+export TOP_OUTPUT_CLOCK_TOLERANCE = 10
+# The routed top read 34 ps worse in setup than its global route, and the
+# L1 return inputs' hold at SS 17 ps worse than the flow's estimate, so both
+# repairs keep those margins from here on.
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 25
 
 # global route
 # Slew and timing are repaired again with the global route's parasitics,
 # which see the M7 wires over the tiles that placement underestimates.
 export SKIP_INCREMENTAL_REPAIR = 0
+# The flow reads FASTROUTE_TCL at the floorplan alone, where the layer
+# adjustments are kept in the database but the region adjustments are not,
+# and the tiles are not yet placed, so it is read again here for the closed
+# north channels.
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_ROOT)/flow/top/fastroute.tcl
+# Sign-off's extraction read up to 531 ps of slew on wires that the repair
+# here had left under 320 ps, so slew is repaired to 20% below the limit.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
 
 # detailed route, signals on M2 to M7 alone
 export DETAILED_ROUTE_ARGS = -verbose 1 -drc_report_iter_step 5

@@ -11,6 +11,73 @@ write_db $::env(RESULTS_DIR)/4_1_tree.odb
 set ::clock_tree_built 1
 log_cmd read_sdc $::env(FLOW_SDC)
 log_cmd estimate_parasitics -placement
+
+# output register leaves just after the mean arrival
+# The port budgets count from the late arrival of the register nearest the
+# mean, and tex_ready's paths are captured on the output register's early
+# arrival, so with 5% of derate each way a register at the mean loses about
+# 50 ps of its 300 ps at SS. Each leaf whose output registers arrive more
+# than TOP_OUTPUT_CLOCK_TOLERANCE before the mean plus TOP_OUTPUT_CLOCK_OFFSET
+# gets a buffer between its driver and those clock pins, beside them, one
+# more a round until none does. The offset stays well inside the port
+# registers' 46.9 ps window and costs the outputs what it gives tex_ready.
+global block
+set block [ord::get_db_block]
+set slow [lindex $::env(CORNERS) 0]
+set output_registers [get_fanin -to [get_ports {tex_valid tex_data[*]}] -startpoints_only -flat -only_cells]
+set delay_cell $::env(TOP_OUTPUT_CLOCK_CELL)
+set offset [expr { $::env(TOP_OUTPUT_CLOCK_OFFSET) * 1e-12 }]
+set tolerance [expr { $::env(TOP_OUTPUT_CLOCK_TOLERANCE) * 1e-12 }]
+set inserted 0
+for { set round 0 } { $round < 6 } { incr round } {
+  lassign [::clock_arrival::measure clk] name latencies means
+  if { ![dict exists $means $slow] } {
+    utl::error FLW 945 "no mean clk arrival at $slow"
+  }
+  set target [expr { [dict get $means $slow] + $offset }]
+  set leaves {}
+  foreach pin [get_pins -of_objects $output_registers -filter "name==CLK"] {
+    set vertex [lindex [$pin vertices] 0]
+    set times [::clock_arrival::at_vertex $vertex rise 1]
+    if { ![dict exists $times clk $slow] } {
+      utl::error FLW 946 "no clk arrival at [get_full_name $pin]"
+    }
+    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] [list $pin [dict get $times clk $slow]]
+  }
+  set early {}
+  dict for {leaf entries} $leaves {
+    set arrival [expr { [tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 1}]] / [llength $entries] }]
+    if { $target - $arrival > $tolerance } {
+      lappend early $leaf
+    }
+  }
+  utl::info FLW 947 [format "round %d: mean %.1f ps, %d of %d output register leaves more than %.0f ps before %.1f ps" \
+    $round [expr { [dict get $means $slow] * 1e12 }] [llength $early] [dict size $leaves] \
+    [expr { $tolerance * 1e12 }] [expr { $target * 1e12 }]]
+  if { [llength $early] == 0 } break
+  foreach leaf $early {
+    set pins [lmap entry [dict get $leaves $leaf] {lindex $entry 0}]
+    set xs 0
+    set ys 0
+    foreach pin $pins {
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+      incr xs $x
+      incr ys $y
+    }
+    set location [list [ord::dbu_to_microns [expr { $xs / [llength $pins] }]] \
+      [ord::dbu_to_microns [expr { $ys / [llength $pins] }]]]
+    insert_buffer -buffer_cell $delay_cell -net [get_nets $leaf] -load_pins $pins -location $location \
+      -buffer_name clkbuf_output_delay_$inserted -net_name clknet_output_delay_$inserted
+    incr inserted
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+if { $round == 6 } {
+  utl::error FLW 948 "output register leaves still early after 6 rounds"
+}
+utl::info FLW 949 "$inserted output register clock delay buffers"
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

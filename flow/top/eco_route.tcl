@@ -1,10 +1,8 @@
 # Repair on the routed top, for the slew, setup and hold misses that detailed
-# routing leaves, and port buffers on the scan ports that the chains were
-# stitched to straight. Unlike the tile's ECO (flow/common/eco_repair.tcl,
+# routing leaves. Unlike the tile's ECO (flow/common/eco_repair.tcl,
 # threshold-voltage swaps alone), this one may resize and buffer, so it
 # reroutes what it changed:
-#   remove the fillers, start an incremental global route, add the port
-#   buffers, repair with the global route's parasitics, legalise the new and
+#   remove the fillers, start an incremental global route, repair with the global route's parasitics, legalise the new and
 #   resized cells with every other cell locked, destroy the wires of each
 #   net whose pins changed or moved and of the nets on cells beside them (or,
 #   with ECO_REROUTE = all, every signal wire, before the global route starts),
@@ -17,7 +15,7 @@
 # ECO_SLEW_MARGIN (percent) and ECO_SETUP_MARGIN (ps).
 # The result is the fill stage of a new variant, from which the flow's final
 # report and stream out run as usual. ECO_REPAIRS lists what runs, from
-# ports, output_clock, design (slew, capacitance), setup and hold.
+# design (slew, capacitance), setup and hold.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -123,72 +121,6 @@ grt::set_allow_congestion 1
 global_route -start_incremental
 set repairs $::env(ECO_REPAIRS)
 
-# a buffer between each listed port and its logic, beside the port
-if { "ports" in $repairs } {
-  set buffer [[ord::get_db] findMaster $::env(ECO_PORT_BUFFER)]
-  foreach name $::env(ECO_PORT_BUFFERS) {
-    set bterm [$block findBTerm $name]
-    if { $bterm eq "NULL" } {
-      utl::error FLW 985 "no port $name"
-    }
-    set net [$bterm getNet]
-    set safe [string map {[ _ ] _} $name]
-    set inst [odb::dbInst_create $block $buffer eco_port_$safe]
-    set inner [odb::dbNet_create $block eco_port_net_$safe]
-    if { [$bterm getIoType] eq "INPUT" } {
-      # the port keeps its net and drives the buffer; the logic moves to the buffer's output
-      foreach iterm [$net getITerms] {
-        $iterm disconnect
-        $iterm connect $inner
-      }
-      [$inst findITerm A] connect $net
-      [$inst findITerm Y] connect $inner
-    } else {
-      $bterm disconnect
-      $bterm connect $inner
-      [$inst findITerm A] connect $net
-      [$inst findITerm Y] connect $inner
-    }
-    lassign [$bterm getFirstPinLocation] found x y
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    utl::info FLW 986 "port buffer [$inst getName] on $name"
-  }
-}
-
-# Useful skew for the output register. Its clock arrives about 68 ps before
-# the mean arrival at the port registers, from which the port budgets
-# count, so tex_ready has that much less than its budget to reach it, while
-# its own outputs to tex_data have about 53 ps to spare. Each leaf clock net
-# of the listed registers gets a buffer between its driver and their clock
-# pins, beside them.
-if { "output_clock" in $repairs } {
-  set regs [get_cells $::env(ECO_DELAYED_REGISTERS)]
-  if { [llength $regs] == 0 } {
-    utl::error FLW 989 "no register matches $::env(ECO_DELAYED_REGISTERS)"
-  }
-  set leaves {}
-  foreach pin [get_pins -of_objects $regs -filter "name==CLK"] {
-    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
-  }
-  set count 0
-  dict for {leaf pins} $leaves {
-    set xs 0
-    set ys 0
-    foreach pin $pins {
-      set loc [[[sta::sta_to_db_pin $pin] getInst] getLocation]
-      set xs [expr { $xs + [lindex $loc 0] }]
-      set ys [expr { $ys + [lindex $loc 1] }]
-    }
-    set x [ord::dbu_to_microns [expr { $xs / [llength $pins] }]]
-    set y [ord::dbu_to_microns [expr { $ys / [llength $pins] }]]
-    insert_buffer -buffer_cell $::env(ECO_CLOCK_DELAY_CELL) -net [get_nets $leaf] -load_pins $pins \
-      -location [list $x $y] -buffer_name eco_output_clock_$count -net_name eco_output_clock_net_$count
-    incr count
-  }
-  utl::info FLW 990 "[llength $regs] registers on $count leaf clock nets behind a $::env(ECO_CLOCK_DELAY_CELL) each"
-}
-
 # Parasitics for the repair: the extracted ones for every net as routed,
 # and placement estimates for each net that the repair makes or changes.
 # Estimates from the global route can't serve: with the detailed wires
@@ -197,7 +129,7 @@ estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SOURCE)/6_final.spef
 }
-eco_report "with the port buffers"
+eco_report "with the parasitics for the repair"
 if { "design" in $repairs } {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 0
   eco_report "after repair_design"

@@ -121,9 +121,36 @@ foreach bterm [$block getBTerms] {
       $inst setLocation [lindex [$inst getLocation] 0] $y
       break
     }
-    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} break
+    set inputs [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      lappend chain $inst
+      set net [[lindex $inputs 0] getNet]
+      continue
+    }
+    # A gate between the register and the pin (tex_valid is forced low by
+    # rst_n) follows the input that leads back to the stage's register, so
+    # that the reset's long wire runs to the gate, not the output's.
+    set next "NULL"
+    foreach iterm $inputs {
+      set back [$iterm getNet]
+      for {set level 0} {$level < 6 && $back ne "NULL"} {incr level} {
+        set source [$back getFirstOutput]
+        if {$source eq "NULL"} break
+        set cell [$source getInst]
+        if {[[$cell getMaster] isSequential]} {
+          if {[dict exists $stage [$cell getName]]} {
+            set next [$iterm getNet]
+          }
+          break
+        }
+        if {![regexp {^(BUF|INV)} [[$cell getMaster] getName]]} break
+        set back [[lindex [lmap term [$cell getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0] getNet]
+      }
+      if {$next ne "NULL"} break
+    }
+    if {$next eq "NULL"} break
     lappend chain $inst
-    set net [[lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
+    set net $next
   }
   set x $band_x1
   foreach inst $chain {

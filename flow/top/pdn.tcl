@@ -16,7 +16,10 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# Each stack is cut to 8 rows: the crossing's full 20 and 21 cuts give M6
+# pads 1.54 um tall, over M6's 0.64 um maximum width, and V7 end cuts without
+# their M7 enclosure.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 # pdngen's default M8 to M9 via array breaks the deck's cut spacing
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 

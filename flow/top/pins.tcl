@@ -142,7 +142,24 @@ foreach name $m6_names y [spread $m6_names [free_tracks $block M6 y $low $high]]
 # These pins reach the spine over the north tiles, where M7 is the only free layer.
 set names [port_bits $ports $north_ports]
 set centre [expr {($die_x0 + $die_x1) / 2}]
-set tracks [free_tracks $block M7 x $die_x0 $die_x1]
+# Pins over a channel took their nets down it on M3 and M5, whose resistance
+# broke the slew limit, so only tracks over a north tile are used.
+set inside [ord::microns_to_dbu 1.0]
+set north_tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "cancale_tile" || [$inst getOrient] ne "MX"} continue
+  set box [$inst getBBox]
+  lappend north_tiles [list [expr {[$box xMin] + $inside}] [expr {[$box xMax] - $inside}]]
+}
+set tracks {}
+foreach track [free_tracks $block M7 x $die_x0 $die_x1] {
+  foreach span $north_tiles {
+    if {$track >= [lindex $span 0] && $track <= [lindex $span 1]} {
+      lappend tracks $track
+      break
+    }
+  }
+}
 set middle 0
 while {$middle < [llength $tracks] - 1 && [lindex $tracks $middle] < $centre} {
   incr middle

@@ -24,7 +24,7 @@ TOP_TILE_FILES := build/top_flow/abstract/cancale_tile.lef build/top_flow/abstra
 endif
 TOP_TILE_GDS := $(TOP_TILE_DIR)/6_final.gds
 
-TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(TOP_VARIANT) NUM_CORES=$(TOP_THREADS) \
   TILE_LEF=$(abspath $(word 1,$(TOP_TILE_FILES))) TILE_LIB_SLOW=$(abspath $(word 2,$(TOP_TILE_FILES))) \
   TILE_LIB_FAST=$(abspath $(word 3,$(TOP_TILE_FILES))) TILE_GDS=$(abspath $(TOP_TILE_GDS))
@@ -34,7 +34,7 @@ TOP_SETTINGS := $(FLOW_HOME) $(TOP_VARIANT) $(TOP_TILE_VIEWS) $(TOP_RTL) $(DONT_
 # each stage reads the part of config.mk above the section of the next stage
 top_config_before = sed '/^\# $(1)$$/,$$d' flow/top/config.mk
 TOP_SYNTH_INPUTS := $(TOP_RTL) $(word 1,$(TOP_TILE_FILES))
-TOP_FLOORPLAN_INPUTS := flow/top/floorplan.tcl flow/top/tiles.tcl flow/top/pdn.tcl flow/top/fastroute.tcl \
+TOP_FLOORPLAN_INPUTS := flow/top/floorplan.tcl flow/top/tiles.tcl flow/top/pdn.tcl flow/top/pdn_check.tcl flow/top/fastroute.tcl \
   flow/common/scan_swap.tcl constraints/top/func.sdc
 TOP_PLACE_INPUTS := flow/top/spine.tcl flow/top/pins.tcl flow/top/port_buffers.tcl flow/common/scan_stitch.tcl \
   flow/top/global_place_post.tcl flow/top/output_stage.tcl \
@@ -46,7 +46,7 @@ TOP_CTS_INPUTS := flow/top/clock_tree.tcl flow/top/cts_repair.tcl flow/top/tile_
 TOP_FINAL_INPUTS := flow/top/layer_rc.tcl flow/top/final_timing.tcl
 
 .PHONY: top-tile-views top-standin top-synth top-floorplan top-place top-global-route top-cts top-grt top-route \
-  top-final top-eco top-handoff top-views top-power-sources top-checks top-picture top-final-picture
+  top-final top-eco top-views top-power-sources top-checks top-picture top-final-picture
 
 TOP_STANDIN_WIDTH ?= 64
 TOP_STANDIN_HEIGHT ?= 81
@@ -77,7 +77,7 @@ top-cts: top-place
 	$(call staged,$(TOP_STAMPS)/cts,$(TOP_CTS_INPUTS),$(TOP_STAMPS)/place,$(TOP_SETTINGS),$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-cts,$(call top_config_before,global route))
 
 top-grt: top-cts
-	$(call staged,$(TOP_STAMPS)/grt,,$(TOP_STAMPS)/cts,$(TOP_SETTINGS),$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-5_1_grt,$(call top_config_before,detailed route))
+	$(call staged,$(TOP_STAMPS)/grt,flow/top/fastroute.tcl,$(TOP_STAMPS)/cts,$(TOP_SETTINGS),$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-5_1_grt,$(call top_config_before,detailed route))
 
 top-route: top-grt
 	$(call staged,$(TOP_STAMPS)/route,flow/top/detail_route_layers.tcl,$(TOP_STAMPS)/grt,$(TOP_SETTINGS),$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,cat flow/top/config.mk)
@@ -86,10 +86,10 @@ top-route: top-grt
 # tiles' layout merged
 # hand-off views of the top, each corner in a session of its own
 TOP_VIEW_INPUTS := flow/common/abstract.tcl constraints/top/func.sdc
-top-views: top-handoff
-	$(call staged,$(TOP_STAMPS)/views,$(TOP_VIEW_INPUTS),$(TOP_STAMPS)/handoff,$(TOP_SETTINGS),\
+top-views: top-eco
+	$(call staged,$(TOP_STAMPS)/views,$(TOP_VIEW_INPUTS),$(TOP_STAMPS)/eco,$(TOP_SETTINGS),\
 	  for corner in slow typical fast; do \
-	    $(TOP_ORFS) FLOW_VARIANT=handoff TILE_LIB_TYPICAL=$(abspath $(TOP_TILE_DIR)/cancale_tile_typical.lib) DONT_USE_CELLS='$(DONT_USE)' \
+	    $(TOP_ORFS) FLOW_VARIANT=eco TILE_LIB_TYPICAL=$(abspath $(TOP_TILE_DIR)/cancale_tile_typical.lib) DONT_USE_CELLS='$(DONT_USE)' \
 	      ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=6_final RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
 	      RUN_LOG_NAME_STEM=abstract_$$corner run || exit 1; \
 	  done)
@@ -98,15 +98,13 @@ top-final: top-route
 	@[ -f $(TOP_TILE_GDS) ] || { echo "tile layout $(TOP_TILE_GDS) is missing"; exit 1; }
 	$(call staged,$(TOP_STAMPS)/final,$(TOP_FINAL_INPUTS) $(TOP_TILE_GDS),$(TOP_STAMPS)/route,$(TOP_SETTINGS),$(TOP_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-finish do-gds,cat flow/top/config.mk)
 
-# Repair on the routed top: port buffers on the scan ports stitched straight
-# to logic, a later clock for the output register, slew, setup and hold with margins over the flow's extraction,
-# rerouting what changed (flow/top/eco_route.tcl). The result is
-# the eco variant, whose final report and stream out merge the tiles' layout.
+# Repair on the routed top: slew, setup and hold with margins over the
+# flow's extraction, rerouting what changed (flow/top/eco_route.tcl). The
+# result is the eco variant, whose final report and stream out merge the
+# tiles' layout.
 TOP_ECO_RESULTS := build/top/results/asap7/cancale_tex/eco
-TOP_ECO_SETTINGS := ECO_REPAIRS='ports output_clock design setup hold' \
-  ECO_PORT_BUFFERS='scan_in[16] scan_in[17] scan_out[18]' \
-  ECO_DELAYED_REGISTERS='u_pixel_collector.tex_data*' ECO_CLOCK_DELAY_CELL=BUFx12_ASAP7_75t_L \
-  ECO_PORT_BUFFER=BUFx2_ASAP7_75t_L ECO_SLEW_MARGIN=20 ECO_SETUP_MARGIN=30 ECO_HOLD_MARGIN=10 ECO_REROUTE=all
+TOP_ECO_SETTINGS := ECO_REPAIRS='design setup hold' \
+  ECO_SLEW_MARGIN=20 ECO_SETUP_MARGIN=30 ECO_HOLD_MARGIN=10 ECO_REROUTE=all
 top-eco: top-final
 	$(call staged,$(TOP_STAMPS)/eco,flow/top/eco_route.tcl $(TOP_FINAL_INPUTS) $(TOP_TILE_GDS),$(TOP_STAMPS)/final,$(TOP_SETTINGS) $(TOP_ECO_SETTINGS),\
 	  mkdir -p $(TOP_ECO_RESULTS) && cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/ && \
@@ -114,17 +112,8 @@ top-eco: top-final
 	    RUN_SCRIPT=$(CURDIR)/flow/top/eco_route.tcl RUN_LOG_NAME_STEM=eco_route run && \
 	  $(TOP_ORFS) FLOW_VARIANT=eco DONT_USE_CELLS='$(DONT_USE)' do-6_final.sdc do-6_report do-gds,cat flow/top/config.mk)
 
-# The supply grid's M5 to M8 via stacks cut to 8 rows on the routed top, as
-# the fill stage of the handoff variant, then the final report and the
-# stream out with the tiles' layout merged (flow/top/grid_vias.tcl). This is
-# the top's hand-off.
-TOP_HANDOFF_RESULTS := build/top/results/asap7/cancale_tex/handoff
-top-handoff: top-eco
-	$(call staged,$(TOP_STAMPS)/handoff,flow/top/grid_vias.tcl $(TOP_FINAL_INPUTS) $(TOP_TILE_GDS),$(TOP_STAMPS)/eco,$(TOP_SETTINGS),\
-	  mkdir -p $(TOP_HANDOFF_RESULTS) && cp $(TOP_ECO_RESULTS)/5_route.sdc $(TOP_HANDOFF_RESULTS)/ && \
-	  $(TOP_ORFS) FLOW_VARIANT=handoff DONT_USE_CELLS='$(DONT_USE)' GRID_SOURCE=$(CURDIR)/$(TOP_ECO_RESULTS) \
-	    RUN_SCRIPT=$(CURDIR)/flow/top/grid_vias.tcl RUN_LOG_NAME_STEM=grid_vias run && \
-	  $(TOP_ORFS) FLOW_VARIANT=handoff DONT_USE_CELLS='$(DONT_USE)' do-6_final.sdc do-6_report do-gds,cat flow/top/config.mk)
+# The routed ECO's result is the top's hand-off.
+TOP_HANDOFF_RESULTS := $(TOP_ECO_RESULTS)
 
 # feed points of the chip grid for sign-off's drop analysis, from the straps
 top-power-sources: top-global-route flow/top/power_sources.py
@@ -149,6 +138,6 @@ top-picture: top-global-route
 
 # picture of the routed top from its merged hand-off GDS: the top cell's own
 # routing, without the supply mesh above M7
-top-final-picture: top-handoff flow/top/final_picture.py
+top-final-picture: top-eco flow/top/final_picture.py
 	klayout -zz -r flow/top/final_picture.py -rd layout=$(TOP_HANDOFF_RESULTS)/6_final.gds \
 	  -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd out=$(TOP_HANDOFF_RESULTS)/routed.png

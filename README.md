@@ -104,25 +104,32 @@ The test command, which CI runs, is
 It runs the model's tests and checks that the committed cases equal a fresh
 generation, runs `signoff --only lock,design,bench,mutants,coverage` on the
 top and `lock,design,bench` on the tile, takes the tile through synthesis,
-floorplan, scan insertion and placement with the flow's own placed-design
-checks and the floorplan check, and runs `signoff --early` on the placed tile
-and on the top's synthesised netlist.
+floorplan, scan insertion and global placement with the flow's own
+placed-design checks (endpoints, constraints, macros, supplies; cell legality
+is left to the full build) and the floorplan check, and runs `signoff
+--early` on the globally placed tile and on the top's synthesised netlist.
+The groups run side by side (`CI_JOBS`, 6), and CI took 14.8 minutes on this
+machine with 4 threads a tool.
 
 The whole sign-off runs outside CI:
 
     make signoff
 
 It builds the tile to its routed, ECO-repaired database and views
-(`make tile-views`), the top to GDS, its routed ECO (`make top-eco`), the
-grid stage that gives the hand-off (`make top-handoff`) and its views
+(`make tile-views`), the top to GDS and its routed ECO (`make top-eco`),
+whose eco variant is the top's hand-off, with its views
 (`make top-views TOP_TILE_VIEWS=placed`), runs `signoff run` on both levels
-(the top's reads the handoff variant), and then the
+(the top's reads the eco variant), and then the
 project's own checks, each also a target of its own: `own-scan-tile`,
 `own-scan-top`, `own-reset-tile`, `own-reset-top`, `own-flat-timing`,
 `own-port-skew`, `own-loop-report` and `own-vt-share` (doc/own_checks.rst).
 Every step runs, and the target fails at the end if any step failed. A
 stage is built again when the content of its inputs changes, not their
 dates, so the build folder can be kept between checkouts.
+
+`make reset-sweep` runs the testbench's resets over every cycle of the
+commit transfer (*cancale-tex verification*, section *Reset sweep*),
+outside CI and `make signoff`.
 
 The hand-off views are built by `make handoff` (flow/handoff.mk) from the
 databases that sign-off reads (`TILE_HANDOFF` and `TOP_HANDOFF`) into
