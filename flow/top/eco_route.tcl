@@ -15,7 +15,9 @@
 # ECO_SLEW_MARGIN (percent) and ECO_SETUP_MARGIN (ps).
 # The result is the fill stage of a new variant, from which the flow's final
 # report and stream out run as usual. ECO_REPAIRS lists what runs, from
-# design (slew, capacitance), setup and hold.
+# output_register (SLVT flops and leaf delays), design (slew, capacitance),
+# setup, hold and hold_branches (hold buffers on the load pin where a short
+# path leaves the long one).
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -121,6 +123,73 @@ grt::set_allow_congestion 1
 global_route -start_incremental
 set repairs $::env(ECO_REPAIRS)
 
+# output register
+# Its flops go to SLVT, whose setup and clock-to-output are 5 and 10 ps
+# shorter at SS in the same outline. A leaf whose flops still have less than
+# ECO_OUTPUT_INPUT_MARGIN of setup from tex_ready then gets a BUFx12 (about
+# 26 ps) before them, where its outputs keep ECO_OUTPUT_OUTPUT_MARGIN and the
+# leaf stays ECO_OUTPUT_MAX_OFFSET from the mean arrival, inside the port
+# registers' 46.9 ps. Arrivals (in seconds) and slacks (in the session's ps)
+# are read as routed, before the
+# placement estimates join the extracted parasitics: a master swap in that
+# mixed state stops the estimator (EST-0104).
+if { "output_register" in $repairs } {
+  # the fanin's start points include the reset port, whose cell is the top
+  set output_registers {}
+  foreach cell [get_fanin -to [get_ports {tex_valid tex_data[*]}] -startpoints_only -flat -only_cells] {
+    if { [sta::sta_to_db_inst $cell] ne "NULL" } {
+      lappend output_registers $cell
+    }
+  }
+  set swapped 0
+  foreach cell $output_registers {
+    set inst [sta::sta_to_db_inst $cell]
+    set master [[$inst getMaster] getName]
+    if { ![regexp {^(SDFH.*)_ASAP7_75t_L$} $master -> base] } continue
+    $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+    incr swapped
+  }
+  utl::info FLW 966 "$swapped output register flops to SLVT"
+  lassign [::clock_arrival::measure clk] name latencies means
+  set mean [dict get $means [lindex $::env(CORNERS) 0]]
+  set leaves {}
+  foreach pin [get_pins -of_objects $output_registers -filter "name==CLK"] {
+    set cell [get_cells -of_objects $pin]
+    set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] clk [lindex $::env(CORNERS) 0]]
+    set input [get_property [get_pins -of_objects $cell -filter "name==D"] slack_max]
+    set output [get_property [get_pins -of_objects $cell -filter "name==QN"] slack_max]
+    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] [list $pin [expr { ($arrival - $mean) * 1e12 }] \
+      $input $output]
+  }
+  set delayed 0
+  dict for {leaf entries} $leaves {
+    set offset [expr { [tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 1}]] / [llength $entries] }]
+    set input [tcl::mathfunc::min {*}[lmap entry $entries {lindex $entry 2}]]
+    set output [tcl::mathfunc::min {*}[lmap entry $entries {lindex $entry 3}]]
+    if { $input >= $::env(ECO_OUTPUT_INPUT_MARGIN) } continue
+    if { $offset + 26 > $::env(ECO_OUTPUT_MAX_OFFSET) || $output - 28 < $::env(ECO_OUTPUT_OUTPUT_MARGIN) } {
+      utl::info FLW 967 [format "leaf %s kept: %.1f ps after the mean, setup %.1f ps in and %.1f ps out" \
+        $leaf $offset $input $output]
+      continue
+    }
+    set pins [lmap entry $entries {lindex $entry 0}]
+    set xs 0
+    set ys 0
+    foreach pin $pins {
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+      incr xs $x
+      incr ys $y
+    }
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets $leaf] -load_pins $pins \
+      -location [list [ord::dbu_to_microns [expr { $xs / [llength $pins] }]] [ord::dbu_to_microns [expr { $ys / [llength $pins] }]]] \
+      -buffer_name eco_output_clock_$delayed -net_name eco_output_clock_net_$delayed
+    utl::info FLW 965 [format "leaf %s delayed: %.1f ps after the mean, setup %.1f ps in and %.1f ps out" \
+      $leaf $offset $input $output]
+    incr delayed
+  }
+  utl::info FLW 964 "$delayed of [dict size $leaves] output register leaves delayed"
+}
+
 # Parasitics for the repair: the extracted ones for every net as routed,
 # and placement estimates for each net that the repair makes or changes.
 # Estimates from the global route can't serve: with the detailed wires
@@ -130,6 +199,7 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SOURCE)/6_final.spef
 }
 eco_report "with the parasitics for the repair"
+
 if { "design" in $repairs } {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 0
   eco_report "after repair_design"
@@ -137,6 +207,11 @@ if { "design" in $repairs } {
 if { "setup" in $repairs } {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_pin_swap
   eco_report "after setup repair"
+}
+if { "hold_branches" in $repairs } {
+  source [file join [file dirname [info script]] eco_hold_branches.tcl]
+  hold_branch_repair $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_BUFFER) 4
+  eco_report "after hold repair on branches"
 }
 if { "hold" in $repairs } {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
