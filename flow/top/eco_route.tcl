@@ -16,8 +16,7 @@
 # The result is the fill stage of a new variant, from which the flow's final
 # report and stream out run as usual. ECO_REPAIRS lists what runs, from
 # output_register (SLVT flops and leaf delays), design (slew, capacitance),
-# setup, hold and hold_branches (hold buffers on the load pin where a short
-# path leaves the long one).
+# setup and hold.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -207,11 +206,6 @@ if { "design" in $repairs } {
 if { "setup" in $repairs } {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_pin_swap
   eco_report "after setup repair"
-}
-if { "hold_branches" in $repairs } {
-  source [file join [file dirname [info script]] eco_hold_branches.tcl]
-  hold_branch_repair $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_BUFFER) 4
-  eco_report "after hold repair on branches"
 }
 if { "hold" in $repairs } {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)

@@ -103,11 +103,11 @@ top-final: top-route
 # result is the eco variant, whose final report and stream out merge the
 # tiles' layout.
 TOP_ECO_RESULTS := build/top/results/asap7/cancale_tex/eco
-TOP_ECO_SETTINGS := ECO_REPAIRS='output_register design setup hold hold_branches' ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_L \
+TOP_ECO_SETTINGS := ECO_REPAIRS='output_register design setup hold' \
   ECO_OUTPUT_INPUT_MARGIN=10 ECO_OUTPUT_OUTPUT_MARGIN=15 ECO_OUTPUT_MAX_OFFSET=40 \
   ECO_SLEW_MARGIN=20 ECO_SETUP_MARGIN=30 ECO_HOLD_MARGIN=10 ECO_REROUTE=all
 top-eco: top-final
-	$(call staged,$(TOP_STAMPS)/eco,flow/top/eco_route.tcl flow/top/eco_hold_branches.tcl $(TOP_FINAL_INPUTS) $(TOP_TILE_GDS),$(TOP_STAMPS)/final,$(TOP_SETTINGS) $(TOP_ECO_SETTINGS),\
+	$(call staged,$(TOP_STAMPS)/eco,flow/top/eco_route.tcl $(TOP_FINAL_INPUTS) $(TOP_TILE_GDS),$(TOP_STAMPS)/final,$(TOP_SETTINGS) $(TOP_ECO_SETTINGS),\
 	  mkdir -p $(TOP_ECO_RESULTS) && cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/ && \
 	  $(TOP_ORFS) FLOW_VARIANT=eco DONT_USE_CELLS='$(DONT_USE)' ECO_SOURCE=$(CURDIR)/$(TOP_RESULTS) $(TOP_ECO_SETTINGS) \
 	    RUN_SCRIPT=$(CURDIR)/flow/top/eco_route.tcl RUN_LOG_NAME_STEM=eco_route run && \
