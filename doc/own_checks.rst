@@ -188,11 +188,12 @@ Results
 ~~~~~~~
 
 The routed netlists are the tile's ECO variant
-(``build/tile/results/asap7/cancale_tile/eco``) and the top's ECO variant
-(``build/top/results/asap7/cancale_tex/eco``), which ``TOP_HANDOFF`` named
-when the runs were made. The top's handoff variant
-(``build/top/results/asap7/cancale_tex/handoff``) was run as well, with
-``--top-netlist``. Times are Icarus's compile and run.
+(``build/tile/results/asap7/cancale_tile/eco``) and the top's eco variant
+(``build/top/results/asap7/cancale_tex/eco``) of the previous build, and the
+previous build's grid-stage variant, run with ``--top-netlist``. The top's
+check was run again on the closure build's eco variant (flow of
+``f0a0634``) and passed the same way (6 of 6 outputs unknown before reset,
+1,013 samples, none unknown after). Times are Icarus's compile and run.
 
 =====  ===============================================  ============================  ======================
 level  netlists                                         result                        time
@@ -508,41 +509,44 @@ Runs on the hand-off databases
 
 The results above come from the netlists that stood while the scripts were
 written. The runs below are on the hand-off databases: the tile's ECO
-variant (``build/tile/results/asap7/cancale_tile/eco``), the top's handoff
-variant (``build/top/results/asap7/cancale_tex/handoff``, commit
-``d17b7ef``).
+variant (``build/tile/results/asap7/cancale_tile/eco``, commit ``58dc196``)
+and the top's eco variant of the closure build
+(``build/top/results/asap7/cancale_tex/eco``, built by the flow of commit
+``f0a0634``), each run by its ``make own-...`` target.
 
 =====================  ==============================================  =====================================
 target                 netlists                                        result
 =====================  ==============================================  =====================================
 ``own-scan-tile``      tile ECO ``6_final.v``                          pass, 2 chains of 1,871 flops, each
                                                                        inverting 1,871 times
-``own-scan-top``       top handoff and tile ECO ``6_final.v``          pass, 19 chains: 16 through the tiles
+``own-scan-top``       top eco and tile ECO ``6_final.v``              pass, 19 chains: 16 through the tiles
                                                                        (1,871 flops), 2,538 and 2,539 flops
                                                                        on clk, 668 on pclk; 2,603 bits
                                                                        shifted through each
 ``own-reset-tile``     tile ECO ``6_final.v``                          pass, 4 of 4 control outputs unknown
                                                                        before reset, 200 samples, none
                                                                        unknown after
-``own-reset-top``      top handoff and tile ECO ``6_final.v``          pass, 6 of 6 control outputs unknown
+``own-reset-top``      top eco and tile ECO ``6_final.v``              pass, 6 of 6 control outputs unknown
                                                                        before reset, 1,013 samples, none
                                                                        unknown after
 ``own-loop-report``    tile ECO ``6_final.v`` and                      pass, 71 loop registers, ten worst
                        ``6_final.spef``, SS                            paths +159.2 to +395.0 ps, depth 5 to
                                                                        14, no SLVT cell on them
-``own-flat-timing``    top handoff and tile ECO ``6_final.v`` and      **fail**: func SS setup -11.6 ps
-                       ``6_final.spef``                                (``tex_ready`` to the output
-                                                                       register), hold -8.9 ps
-                                                                       (``l1_ret_data[158]`` to its return
-                                                                       register); func FF and shift met
-                                                                       (setup +77.3 ps, hold +4.1 ps at FF)
-``own-port-skew``      top handoff ``6_final.odb`` and                 pass, 492 filter-port registers
-                       ``6_final.spef``                                within 55.4 ps at SS, 39.4 ps at TT,
-                                                                       31.7 ps at FF (limit 80 ps)
-``own-vt-share``       tile ECO and top handoff ``6_final.v``          pass, 0.95% SLVT in the tile, 3.13%
-                                                                       (972 of 31,024) in the top
+``own-flat-timing``    top eco and tile ECO ``6_final.v`` and          **fail**: func SS setup -4.25 ps
+                       ``6_final.spef``                                (``tex_ready`` to ``pix_credit``, and
+                                                                       one request register), hold -16.44
+                                                                       ps; func FF hold -24.12 ps; shift FF
+                                                                       hold -9.71 ps; the hold misses on
+                                                                       ``tex_ready`` into the output stage
+                                                                       (worst ``beat[182]``) and on L1
+                                                                       return registers
+``own-port-skew``      top eco ``6_final.odb`` and                     pass, 492 filter-port registers
+                       ``6_final.spef``                                within 39.9 ps at SS, 36.5 ps at TT,
+                                                                       34.7 ps at FF (limit 80 ps)
+``own-vt-share``       tile ECO and top eco ``6_final.v``              pass, 0.95% SLVT in the tile, 5.06%
+                                                                       (1,703 of 33,626) in the top
 =====================  ==============================================  =====================================
 
-The flat timing misses are the top's own paths, the same that its sign-off
-run reports (runs/top_routing.rst); no path inside a tile or across a
-tile's edge is worse.
+The flat timing misses are the top's own paths, the same class that its
+sign-off run reports (runs/top_closure.rst); no path inside a tile or
+across a tile's edge is worse.

@@ -24,3 +24,11 @@ top_cts_5,top,clock tree (output stage by the east pins),-22.0,,-8.2,,,,
 top_cts_6,top,clock tree (tile columns on the track grid),-13.2,,9.9,,,,
 top_route_1,top,detailed route and final report (base),-25.1,-1087.7,-1.8,0,0,4566,32539
 top_eco_1,top,routed ECO and grid via stage (handoff),-9.1,-166.3,-9.5,0,0,4700,33293
+top_grt_6,top,global route (pins over tiles and north strip at 10%),-52.1,,,0,,,
+top_grt_probe_2,top,global route probe (and M3 and M5 closed in the north channels),,,,356,,,
+top_grt_probe_3,top,global route probe (closure 3 um into the tiles and strip at 30%),,,,761,,,
+top_grt_probe_4,top,global route probe (closure 3 um into the tiles alone),,,,2,,,
+top_cts_7,top,clock tree (output register leaves balanced),2.8,,-25.1,,,,
+top_grt_7,top,global route,-14.6,,-25.1,0,,,
+top_route_2,top,detailed route and final report (base),-16.7,-1651.8,,0,0,,
+top_eco_2,top,routed ECO (eco variant; sign-off at f0a0634),-19.3,-57.0,-14.2,0,0,4830,33626

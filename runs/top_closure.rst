@@ -1,0 +1,217 @@
+Top closure build
+=================
+
+The first routed top (runs/top_routing.rst) reached sign-off with its
+misses mended by a routed ECO and a grid stage. This build carries those
+fixes into the flow's own stages, finds the causes of the three open
+classes (slack, slew, port-register clocks) and fixes them there. It was
+built from the floorplan with ``make top-final TOP_TILE_VIEWS=placed``
+(8 threads up to the global route, 12 for detailed routing), then
+``make top-eco`` and ``make top-views``, from the commits named below.
+
+Causes and fixes
+----------------
+
+**Spine via stacks.** The stacks from M5 to M8 had 20 and 21 cuts, with M6
+pads 1.54 um tall against M6's 0.64 um maximum width, and V7 end cuts
+without their M7 enclosure (M6.W.2 and V7.M7.EN.1). ``flow/top/pdn.tcl`` now
+cuts them to 8 rows at the floorplan (``-max_rows 8``), and a check after
+the grid (``flow/top/pdn_check.tcl``) stops the flow on any supply shape on
+M6 taller than 0.64 um. On the previous floorplan's grid it stops with
+``[ERROR FLW-0995] 2310 supply shapes on M6 are taller than 0.64 um``; on
+this one it reports ``4168 supply via shapes on M6, none taller than 0.64
+um``. The grid stage of the hand-off (``flow/top/grid_vias.tcl``) is removed.
+
+**L1 nets in the channels.** Of the 624 L1 input nets, 342 had more than
+50 um of guide on M3 or M5 in a channel between the north tiles, and only
+126 crossed a tile on M7. A route down a channel is as short as M7 over a
+tile and needs fewer vias, so the router takes it whenever a pin stands
+near a channel, and M3's resistance then broke the slew limit. The L1 pins
+now stand over the north tiles only (``flow/top/pins.tcl``), and M3 and M5
+are closed to the global router in the north channels, 3 um into each
+tile, where the tile blocks them anyway (``flow/top/fastroute.tcl``, read
+again before the global route, since region adjustments are not kept in
+the database). The flow's global routes and probes of the global route
+alone on this build's first tree database (10 congestion iterations, not
+committed), counted from the guides:
+
+============================================  =====  ===========  ============  ========
+global route                                  run    channel      M7 over a     overflow
+                                                     nets         north tile
+============================================  =====  ===========  ============  ========
+previous build                                flow   342          126           0
+pins over tiles, strip's horizontals at 10%   flow   265          229           0
+and M3, M5 closed in the channels             probe  60           295           356
+closure 3 um into the tiles, strip at 30%     probe  0            378           761
+closure 3 um into the tiles alone             probe  0            379           2
+closure 3 um into the tiles alone             flow   0            379           0
+============================================  =====  ===========  ============  ========
+
+Narrowing the north strip's horizontal layers was tried first and dropped:
+nets then turned in the strip toward their registers' columns and
+overflowed it.
+
+**Output stage.** ``tex_valid`` is its register ANDed with ``rst_n``, and
+the gate sat between the west reset pin and the east output pin, so the
+register's path to ``tex_valid`` ran through 8 buffers and missed its
+budget by 51.8 ps at the global route. The output stage placement now
+follows the chain back through that gate to the register, and places the
+gate at the pin with the output buffers (``flow/top/output_stage.tcl``).
+After the tree, setup went from -22.2 ps to +2.8 ps at SS.
+
+**Output register clock.** The ECO's BUFx12 on each leaf of the output
+register put 6 port registers 50.3 ps after the mean arrival. The tree
+stage now checks each output-register leaf against the mean arrival plus
+15 ps and delays those more than 10 ps early by a BUFx12 at their
+registers (``flow/top/cts_repair.tcl``). After the tree one leaf of 35
+needed one; the 481 filter-port registers then lay 543.1 to 565.8 ps at SS
+(late arrival) against a mean of 503.9 ps.
+
+**Scan ports.** The top's own chains are stitched after the flow's port
+buffering, so six scan ports met a flop directly. They are now buffered
+after stitching (``flow/top/global_place_post.tcl``). The flow's
+constraints also named the clk chains' ports with ``get_ports -regexp``,
+which matched nothing (STA-0366), so the flow had left those ports
+untimed; they are now listed by name.
+
+**Margins.** Setup is repaired to 25 ps and hold to 15 ps after the tree
+and at the global route, and slew to 20% below the limit at the global
+route, since the routed top had read 34 ps of setup and 17 ps of hold
+worse than the flow's estimates, and sign-off's slew up to 145 ps worse.
+
+**Hold behind tex_ready.** The output register's D pins take ``tex_ready``
+through a short branch (about 90 ps at SS) and a long one (about 200 ps)
+that share their last cells. Sign-off counts the input budget from the
+late arrival of the register nearest the mean and captures on the early
+arrival, so 5% of derate each way costs about 50 ps of the window at SS.
+At the global route the short branches missed hold at FF by up to 47.7 ps
+while the long ones had 8 ps of setup, and ``repair_timing`` stopped
+(RSZ-0064), since it can only buffer at D. A repair of its own that
+buffered each missing path on the load pin where its branch leaves the
+long one was tried in the routed ECO and dropped (see below).
+
+Detailed route
+--------------
+
+``make top-final TOP_TILE_VIEWS=placed TOP_THREADS=12`` at commit
+``3c87cba`` routed the top to no violation in 54.5 minutes on 12 threads
+(21 GB)::
+
+    Number of violations: 13454, 2185, 1686, 134, 29, 12, 8, 8, 0
+
+The flow's final report gave setup -16.7 ps at SS (TNS -1651.8 ps), on
+``tex_ready`` into the output register, and 72% utilisation. Read as
+routed with the sign-off constraints, the output register's inputs missed
+by up to 13.2 ps while its outputs had 19.9 ps or more to spare (most over
+50 ps), and its 35 leaves lay 1.4 to 24.3 ps after the mean arrival.
+
+Routed ECO
+----------
+
+``make top-eco`` (``flow/top/eco_route.tcl``) now starts with the output
+register: its 481 flops go to SLVT, whose setup and clock-to-output are
+about 5 and 10 ps shorter at SS in the same outline, and each leaf whose
+flops still have less than 10 ps of setup from ``tex_ready`` gets a BUFx12
+before them, if the leaf stays within 40 ps of the mean arrival and its
+outputs keep 15 ps. 18 of the 35 leaves were delayed and 17 kept::
+
+    [INFO FLW-0966] 481 output register flops to SLVT
+    [INFO FLW-0965] leaf clknet_leaf_44_clk_regs delayed: 5.8 ps after the mean, setup -5.7 ps in and 110.7 ps out
+    [INFO FLW-0967] leaf clknet_leaf_63_clk_regs kept: 14.8 ps after the mean, setup -6.4 ps in and 76.9 ps out
+    [INFO FLW-0964] 18 of 35 output register leaves delayed
+
+Slew, setup and hold repair follow as before, then every signal net is
+routed again from the guides.
+
+Three versions failed before this one:
+
+- The first read the slacks that ``get_property`` gives in ps as seconds,
+  so every leaf with any setup slack was left alone. It was stopped.
+- The second swapped the flops after the placement estimates had joined
+  the extracted parasitics, and the estimator stopped:
+  ``[ERROR EST-0104] inconsistent parasitics state``. The swaps and the
+  leaf delays now come before that step.
+- A repair that buffered each hold miss on the load pin nearest its end
+  whose worst setup path kept the margin, meant to keep hold buffers off
+  the shared enable tree, made both worse in each round (its lines below,
+  on the routed database), also with tile pins, clock pins and start points
+  left out. Its cause was not found, and it was taken out of the flow::
+
+      [INFO FLW-0968] hold round 0: 110 paths under the margin, 5 load pins to delay, 0 paths with no pin that keeps setup
+      [INFO FLW-0968] hold round 3: 174 paths under the margin, 32 load pins to delay, 6 paths with no pin that keeps setup
+      [INFO FLW-0980] after hold repair on branches: setup -86.6 ps, hold -14.0 ps, 0 slew and 0 capacitance misses
+
+Sign-off
+--------
+
+``signoff run signoff/cancale_tex.toml -j 10 --record`` on the eco variant,
+built by the flow of commit ``f0a0634`` (logs in ``build/signoff_runs/top``,
+figures in runs/signoff.csv, worst paths in runs/top_worst_paths.rst)::
+
+    SIGNOFF OPEN cancale_tex (not signed off): 26 passed; open: slack, clocks, electrical;
+    not applicable: frozen, antenna, rebuilt, faults, record
+
+The open items:
+
+- **slack.** Setup -19.3 ps at SS on 13 endpoints behind ``tex_ready``, the
+  worst ``pix_credit`` and output-stage ``beat`` registers, which share the
+  output register's enable but are not on its leaves, so the ECO's leaf
+  delays left them early. Hold -2.2 ps at SS, -8.4 ps at TT and -14.2 ps at
+  FF on the short branches into the output stage (worst ``beat[182]``, 6
+  endpoints at FF).
+- **clocks.** 22 of 1,390 port registers lie more than 46.9 ps from the
+  mean arrival, the worst a span register 47.7 ps early; and 4 clock pins
+  over the 60 ps clock slew at TT (73.8 ps on a receive-buffer register).
+- **electrical.** 6 pins over 320 ps at SS (worst 345.5 ps), 3 at TT, 2 at
+  FF, on repair buffers' inputs.
+
+The flow's final report after the ECO read -40.5 ps of setup, on the same
+paths, because the ECO session wrote the constraints with the reference
+register that ``at_mean_arrival`` had chosen before the leaf delays, and
+that register's leaf was then delayed. Sign-off chooses its reference on
+the final database. The ECO's own setup repair saw the same stale
+reference.
+
+The project's own checks on the same databases pass (scan shift, four-state
+reset, filter-port skew 39.9 ps at SS, Vt share 5.06% in the top) except
+flat timing: func SS setup -4.25 ps and hold -16.44 ps, func FF hold
+-24.12 ps and shift FF hold -9.71 ps, on the same output-stage paths.
+
+Results
+-------
+
+====================  =================  =================  =================
+figure at SS          previous build     this build, flow   this build,
+                      (sign-off)         (routed, base)     sign-off (eco)
+====================  =================  =================  =================
+setup WNS             -15.3 ps           -13.2 ps           -19.3 ps
+hold WNS (worst       -6.7 ps (SS)       -15.7 ps           -14.2 ps (FF)
+corner)
+slew pins over        29                 17                 6
+port registers over   6 (50.3 ps)        -                  22 (47.7 ps)
+clock-pin slew, TT    53.0 ps            -                  73.8 ps
+L1 channel nets       342                0                  0
+SLVT share            3.13%              -                  5.06%
+IR drop (VSS)         1.90%              -                  1.89%
+power at TT           159.4 mW           -                  159.9 mW
+DRC                   0                  -                  0
+====================  =================  =================  =================
+
+The second column reads the routed base with the flow's constraints in the
+ECO session (``as routed``). This is the second build through sign-off
+with the top's slack, clocks and electrical open, and these stay in
+signoff/pending with the figures above.
+
+Next
+----
+
+- The leaf delays should cover every register behind ``tex_ready``
+  (``pix_credit``, ``beat``), not only the output register, and the ECO
+  should read its constraints again after changing the clock, so that the
+  reference register and the repair see the final tree.
+- The hold window at FF on the short ``tex_ready`` branches needs delay on
+  those branches alone. The branch repair tried here made timing worse for
+  a reason not found; ``repair_timing`` buffers only at D.
+- The span registers' leaves and the receive buffer's gated clock net
+  that breaks the clock slew come from this build's tree and ECO and are
+  not diagnosed yet.

@@ -10,37 +10,35 @@ unit. It is built in ASAP7 at 1.066 GHz (938 ps at SS, 0.63 V, 100 C) as a
 two-level hard macro: eight identical tiles (`cancale_tile`, one 128 x 64
 1R1W SRAM each) under the top (`cancale_tex`).
 
-![routed tile, 79.3 x 100.1 um, SRAM at the lower right](runs/tile_routed.png)
-
-The picture is drawn from the signed-off tile's GDS (ECO variant) by `flow/tile/picture.py`: M2 blue, M3 red, M4 green, M5 orange.
-
 ![routed top, 353.5 x 271.9 um, eight tiles around the spine](runs/top_routed.png)
 
-The top's picture is drawn from its hand-off GDS (handoff variant) by
+The picture is the top's hand-off GDS (eco variant), drawn by
 `flow/top/final_picture.py` (`make top-final-picture`): the top cell's own
 routing, M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7 teal, with the
-tiles and cells as outlines. The thick teal columns over the tiles are the
-M7 supply straps; the thin ones are L1 buses crossing the north tiles.
+tiles as outlines. The thick teal columns over the tiles are the M7 supply
+straps, and the thin ones over the two middle north tiles are the L1 buses
+on their way down to the spine. The tile's own picture is
+`runs/tile_routed.png`.
 
-The tile is signed off (`SIGNOFF PASS`). The top is routed to GDS, repaired
-by a scripted ECO and run through the whole sign-off, which it does not pass
-yet (`SIGNOFF OPEN`: slack, clocks and electrical are open, every other
-check passes or does not apply). The state is given below.
+The tile is signed off (`SIGNOFF PASS`). The top is routed, repaired and run
+through the whole sign-off, which it does not pass (`SIGNOFF OPEN`: slack,
+clocks and electrical are open, every other check passes or does not
+apply), so the top is not signed off. The state is given below.
 
 ## Targets and results
 
 Each figure names the run that made it. Tile sign-off figures are from
 `signoff run signoff/cancale_tile.toml -j 8 --record` on the tile's ECO
-variant at commit `58dc196` (recorded in `runs/signoff.csv`). Top figures
-are from the whole `signoff run signoff/cancale_tex.toml -j 8 --record` on
-the top's hand-off (handoff variant) at commit `d17b7ef` (logs in
-`build/signoff_runs/top`, recorded in `runs/signoff.csv`), and from the
-project's own checks on the same databases; earlier top figures from the
-runs' records in `runs/`.
+variant at commit `58dc196`. Top figures are from the whole `signoff run
+signoff/cancale_tex.toml -j 10 --record` on the top's eco variant of the
+closure build, whose databases the flow of commit `f0a0634` builds (logs
+in `build/signoff_runs/top`), and from the project's own checks on the same
+databases. Both runs are recorded in `runs/signoff.csv`. Earlier top figures
+come from the runs' records in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput, packed 8-bit | at least 15 pixels per clock | 16.00 | top bench `test=workload` |
+| throughput, packed 8-bit | at least 15 pixels per clock | 16.00 | top bench `test=workload` at LANES = 2, top sign-off |
 | throughput, packed 10-bit | at least 15 pixels per clock | 16.00 | `test=workload` |
 | throughput, two-plane 10-bit | at least 15 pixels per clock | 15.91 | `test=workload` |
 | throughput with a 4-cycle L1 | at least 15 pixels per clock | 16.00, 16.00, 15.91 | `test=l1slow` |
@@ -58,21 +56,21 @@ runs' records in `runs/`.
 | alignment loop | ten worst paths reported | +159.2 to +395.0 ps at SS, depth 5 to 14, 0% SLVT | `make own-loop-report` |
 | SLVT share, tile | at most 32% of cells | 0.95% (311 of 32,726) | `scripts/vt_share.py` on the tile ECO netlist |
 | scan shift, tile | every chain shifts | 2 chains of 1,871 flops pass | `make own-scan-tile` |
-| four-state reset, tile | no control output unknown | pass | `make own-reset-tile` |
-| top size | 30,000 cells ceiling | 19,457 synthesised; 33,293 placed with 2,269 taps and the ECO's buffers | top sign-off; flow report (handoff) |
+| four-state reset, tile | no control output unknown | pass on the routed netlist | `make own-reset-tile` |
+| top size | 30,000 cells ceiling | 19,457 synthesised (17,798 logic cells); 33,626 placed with taps and repair buffers | top sign-off |
 | die outline | 1.3 : 1 | 353.457 x 271.890 um die, core (1.080, 1.080) to (352.377, 270.810) um | runs/top_real_tile_placement.rst |
-| top clock tree | tiles balanced with the top | tile pins 268.2 to 269.1 ps, registers 541.2 ps mean, tile insertion 264.3 ps (SS, after the tree) | runs/top_clock_tree.rst |
-| top port registers | within 5% of the period of the mean arrival | **miss**: 6 of 1,390 at 50.3 ps after the mean (limit 46.9 ps), the output register behind the ECO's clock buffers | top sign-off |
-| filter-port register skew | at most 80 ps | 55.4 ps at SS, 39.4 ps at TT, 31.7 ps at FF | `make own-port-skew` on the handoff |
-| top setup and hold | met in both modes at SS, TT, FF | **miss**: setup -15.3 ps (func, SS, 105 endpoints behind `tex_ready`), `tex_valid` output -2.0 ps, hold -6.7 ps (one L1 return register) | top sign-off |
-| top slew | 320 ps | **miss**: 29 pins at SS, worst 386.5 ps (268 before the ECO) | top sign-off |
-| flat timing across both levels | met | setup -11.6 ps, hold -8.9 ps at SS in func (the top's own misses above); shift and FF met | `make own-flat-timing` on the handoff |
-| top DRC, LVS, routing | clean | 0 DRC in the 202 of 1,008 windows that the deck ran on (M6.W.2 and V7.M7.EN.1 before the grid stage); LVS pass; routing pass | top sign-off |
-| static IR drop, top | at most 2% | 1.90% (VSS, 13.3 mV), 1.72% (VDD), at 159.4 mW | top sign-off |
-| top power | - | 159.4 mW at TT on `test=workload`, 142.1 mW of it in the tiles | top sign-off |
-| SLVT share, top | at most 32% of cells | 3.13% (972 of 31,024); 1.18% of the die with the tiles | `make own-vt-share` on the handoff |
-| scan shift, top | every chain shifts | 19 chains pass: 16 of 1,871 flops through the tiles, 2,538 and 2,539 on clk, 668 on pclk | `make own-scan-top` on the handoff |
-| four-state reset, top | no control output unknown | pass on the synthesised netlists | `make own-reset-top` |
+| top clock tree | tiles balanced with the top | tile pins 267.9 to 268.6 ps, registers 537.8 ps mean, tile insertion 264.3 ps (SS, after the tree, late arrivals); 507.0 ps mean arrival at sign-off | runs/top_closure.rst; top sign-off |
+| top port registers | within 5% of the period of the mean arrival | **miss**: 22 of 1,390 beyond 46.9 ps at SS, worst 47.7 ps early (a span register) | top sign-off |
+| filter-port register skew | at most 80 ps | 39.9 ps at SS, 36.5 ps at TT, 34.7 ps at FF | `make own-port-skew` |
+| top setup and hold | met in both modes at SS, TT, FF | **miss**: setup -19.3 ps (func, SS, 13 endpoints behind `tex_ready`), hold -2.2 ps at SS, -8.4 ps at TT, -14.2 ps at FF (output stage behind `tex_ready`) | top sign-off |
+| top slew | 320 ps signals, 60 ps clock pins at TT | **miss**: 6 signal pins at SS, worst 345.5 ps (29 in the previous build, 268 before its ECO); 4 clock pins at TT, worst 73.8 ps | top sign-off |
+| flat timing across both levels | met | **miss**: setup -4.25 ps, hold -16.44 ps at SS in func, hold -24.12 ps at FF, shift FF hold -9.71 ps (the top's own output-stage and L1 return paths) | `make own-flat-timing` |
+| top DRC, LVS, routing | clean | 0 DRC in the windows that the deck ran on, LVS pass, 0 router violations | top sign-off |
+| static IR drop, top | at most 2% | 1.89% (VSS, 13.2 mV), 1.65% (VDD, 11.5 mV), at 159.9 mW | top sign-off |
+| top power | - | 159.9 mW at TT on `test=workload`, 142.1 mW of it in the tiles | top sign-off |
+| SLVT share, top | at most 32% of cells | 5.06% (1,703 of 33,626) | `make own-vt-share` |
+| scan shift, top | every chain shifts | 19 chains pass: 16 of 1,871 flops through the tiles, 2,538 and 2,539 on clk, 668 on pclk | `make own-scan-top` |
+| four-state reset, top | no control output unknown | pass on the routed netlists of both levels | `make own-reset-top` |
 
 ## Layout of the repository
 
@@ -155,52 +153,57 @@ Closed: the specification and design review, the reference model and its
 cases, the RTL of both levels, the testbench with all its runs passing,
 coverage and mutants, the constraints of both levels by mode, and the tile:
 routed, repaired by a scripted ECO, and signed off with its record. The
-tile's own checks (scan shift, four-state reset, loop report, Vt share)
-pass.
+tile's own checks (scan shift, four-state reset on the routed netlist, loop
+report, Vt share) pass. The reset sweep (`make reset-sweep`, 442 runs,
+runs/reset_sweep.rst), the alignment-loop report (runs/loop_report.rst),
+the hand-off views (`make handoff`) and the integration notes
+(doc/integration.rst) are in place, and CI takes the tile through global
+placement.
 
-The top is routed to GDS (`make top-final`), repaired on its routed
-database (`make top-eco`, `flow/top/eco_route.tcl`), its grid's via stacks
-mended (`make top-handoff`, `flow/top/grid_vias.tcl`), and run through the
-whole sign-off at commit `d17b7ef` (runs/top_routing.rst). Of its checks,
-lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
-structure, crossings, placement, macros, grid, routing, power, ir, drc,
-lvs, corners, parasitics, sdc, constrained, exceptions, levels and goals
-pass, and
-antenna is not applicable (the kit has no antenna rules). Its filter-port
-skew, Vt share and reset simulation pass too.
+The top's closure build (runs/top_closure.rst) carries the first build's
+ECO fixes into the flow: the spine's via stacks cut to 8 rows at the
+floorplan with a width check, the L1 pins over the north tiles and M3 and
+M5 closed in the north channels (342 channel nets to none), the scan ports
+buffered after stitching, the output register's leaves balanced after the
+tree, the reset gate of `tex_valid` by its pin, setup, hold and slew
+margins, and, in the routed ECO, SLVT flops and per-leaf clock delays for
+the output register. Its sign-off (flow of `f0a0634`) gives `SIGNOFF OPEN`:
+26 checks pass, DRC, LVS, IR drop, power and the bench among them, and
+antenna does not apply (the kit has no antenna rules).
 
-Open, each in `signoff/pending` where it is a sign-off item:
+Open, each in `signoff/pending`:
 
-- the top's slack: setup -15.3 ps at SS on the output register's inputs
-  behind `tex_ready`, `tex_valid`'s output -2.0 ps, hold -6.7 ps on one L1
-  return register; flat timing gives the same misses;
-- the top's slew: 29 pins over 320 ps. The L1 return inputs are planned to
-  cross the north tiles on M7, but the global router sends most of them
-  down the 10 um channels between tile columns on M3 and M5, whose wire
-  limits their slew; why it prefers the channels is not found;
-- the top's port registers: the ECO's clock buffers on the output
-  register's leaves put 6 of them 50.3 ps after the mean arrival, beyond the
-  46.9 ps allowed; a smaller delay is needed there;
-- the top's DRC was run, as the sign-off deck runs, on 202 of the die's
-  1,008 windows; other draws (`--seed`) are not run;
-- the whole run's verdict. At `d17b7ef` it was `SIGNOFF FAIL`: clocks was
-  not yet a pending row, and the rows of checks that now pass (drc, levels,
-  record) were still listed. Its figures are in `runs/signoff.csv`. A second
-  whole run at `51b4b73` (`build/signoff_runs/top_confirm`), with the same
-  databases and the rows mended, gave `SIGNOFF OPEN`: 27 checks pass,
-  record within 2% of the recorded figures, and slack, clocks and
-  electrical open;
-- the next full build of the top should carry the ECO's fixes upstream:
-  `-max_rows 8` on the spine grid's M5 to M8 connection in
-  `flow/top/pdn.tcl`, the output register's clock offset in the tree, and
-  slew margin at the global route's repair for the channel routes;
-- the four-state reset simulation runs on the synthesised netlists, not on
-  the routed ones;
+- the top's slack: setup -19.3 ps at SS behind `tex_ready` on `pix_credit`
+  and output-stage `beat` registers, which the ECO's leaf delays did not
+  cover, and hold on the output stage's short `tex_ready` branches (-2.2 ps
+  at SS, -8.4 ps at TT, -14.2 ps at FF). Sign-off counts input budgets from
+  the late arrival of the register nearest the mean and captures on the
+  early one, so 5% of derate each way takes about 50 ps from that window
+  at SS (doc/plan.rst);
+- the top's slew: 6 signal pins over 320 ps at SS (worst 345.5 ps);
+- the top's clocks: 22 of 1,390 port registers beyond 46.9 ps of the mean
+  (worst 47.7 ps, a span register), and 4 clock pins over 60 ps at TT (worst
+  73.8 ps);
+- flat timing across both levels, which finds the same output-stage paths;
+- so the top is not signed off, and release 1.0 is not made. Two builds of
+  the top have reached sign-off with these classes open; the third attempt
+  (leaf delays for every register behind `tex_ready`, the ECO reading its
+  constraints again after the clock changes, and hold delay on the short
+  branches alone) is described in runs/top_closure.rst and not run;
+- one clean `make signoff` of both levels from an empty build folder has
+  not been run in one go; the tile's figures come from its run at
+  `58dc196` and the top's from the closure build;
+- the top's DRC runs, as the sign-off deck does, on a draw of the die's
+  windows, and other draws (`--seed`) are not run;
 - survivors 4, 24 and 90 of the mutant draw, which change nothing that the
   specification fixes at the ports (doc/verification.rst gives the reasons);
 - the top's chains are not reordered by clock leaf, so their scan links
   carry hold buffers (runs/top_clock_tree.rst);
-- the top's timing views (`make top-views`, built from the handoff variant:
-  LEF and Liberty at SS, TT and FF, each corner in a session of its own) are
-  written from a constraint set with a driving cell on the inputs, which
-  write_timing_model counts into every arc.
+- the flow's own abstracts (`make top-views`, `make tile-views`) stop their
+  obstructions at the extent of the block's shapes, so their outer edges
+  are open by about a micron; `make handoff` widens them to the die. The
+  strips hold no shape of the block, and the top's DRC on the merged layout
+  found no violation, but the top's own router was given them as free;
+- the flow's views are written from constraints with a driving cell on the
+  inputs, which write_timing_model counts into every arc; `make handoff`
+  writes the hand-off models without it.
