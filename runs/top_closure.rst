@@ -153,14 +153,15 @@ figures in runs/signoff.csv, worst paths in runs/top_worst_paths.rst)::
 
 The open items:
 
-- **slack.** Setup -19.3 ps at SS on 13 endpoints behind ``tex_ready``, the
-  worst ``pix_credit`` and output-stage ``beat`` registers, which share the
+- **slack.** Setup -19.3 ps at SS on 13 endpoints, 12 behind ``tex_ready``
+  (the worst ``pix_credit`` and output-stage ``beat`` registers) and one L1
+  request register at -2.7 ps. The first share the
   output register's enable but are not on its leaves, so the ECO's leaf
   delays left them early. Hold -2.2 ps at SS, -8.4 ps at TT and -14.2 ps at
   FF on the short branches into the output stage (worst ``beat[182]``, 6
   endpoints at FF).
 - **clocks.** 22 of 1,390 port registers lie more than 46.9 ps from the
-  mean arrival, the worst a span register 47.7 ps early; and 4 clock pins
+  mean arrival, all of them span entry registers, the worst 47.7 ps early; and 4 clock pins
   over the 60 ps clock slew at TT (73.8 ps on a receive-buffer register).
 - **electrical.** 6 pins over 320 ps at SS (worst 345.5 ps), 3 at TT, 2 at
   FF, on repair buffers' inputs.

@@ -60,23 +60,29 @@ come from the runs' records in `runs/`.
 | top size | 30,000 cells ceiling | 19,457 synthesised (17,798 logic cells); 33,626 placed with taps and repair buffers | top sign-off |
 | die outline | 1.3 : 1 | 353.457 x 271.890 um die, core (1.080, 1.080) to (352.377, 270.810) um | runs/top_real_tile_placement.rst |
 | top clock tree | tiles balanced with the top | tile pins 267.9 to 268.6 ps, registers 537.8 ps mean, tile insertion 264.3 ps (SS, after the tree, late arrivals); 507.0 ps mean arrival at sign-off | runs/top_closure.rst; top sign-off |
-| top port registers | within 5% of the period of the mean arrival | **miss**: 22 of 1,390 beyond 46.9 ps at SS, worst 47.7 ps early (a span register) | top sign-off |
+| top port registers | within 5% of the period of the mean arrival | **miss**: 22 of 1,390 beyond 46.9 ps at SS, all of them span entry registers, worst 47.7 ps early | top sign-off |
 | filter-port register skew | at most 80 ps | 39.9 ps at SS, 36.5 ps at TT, 34.7 ps at FF | `make own-port-skew` |
-| top setup and hold | met in both modes at SS, TT, FF | **miss**: setup -19.3 ps (func, SS, 13 endpoints behind `tex_ready`), hold -2.2 ps at SS, -8.4 ps at TT, -14.2 ps at FF (output stage behind `tex_ready`) | top sign-off |
+| top setup and hold | met in both modes at SS, TT, FF | **miss**: setup -19.3 ps (func, SS, 13 endpoints, 12 of them behind `tex_ready`), hold -2.2 ps at SS, -8.4 ps at TT, -14.2 ps at FF (output stage behind `tex_ready`) | top sign-off |
 | top slew | 320 ps signals, 60 ps clock pins at TT | **miss**: 6 signal pins at SS, worst 345.5 ps (29 in the previous build, 268 before its ECO); 4 clock pins at TT, worst 73.8 ps | top sign-off |
 | flat timing across both levels | met | **miss**: setup -4.25 ps, hold -16.44 ps at SS in func, hold -24.12 ps at FF, shift FF hold -9.71 ps (the top's own output-stage and L1 return paths) | `make own-flat-timing` |
-| top DRC, LVS, routing | clean | 0 DRC in the windows that the deck ran on, LVS pass, 0 router violations | top sign-off |
+| top DRC, LVS, routing | clean | 0 DRC in the 202 of 1,008 windows that the deck ran on, LVS pass, 0 router violations | top sign-off |
 | static IR drop, top | at most 2% | 1.89% (VSS, 13.2 mV), 1.65% (VDD, 11.5 mV), at 159.9 mW | top sign-off |
 | top power | - | 159.9 mW at TT on `test=workload`, 142.1 mW of it in the tiles | top sign-off |
 | SLVT share, top | at most 32% of cells | 5.06% (1,703 of 33,626) | `make own-vt-share` |
 | scan shift, top | every chain shifts | 19 chains pass: 16 of 1,871 flops through the tiles, 2,538 and 2,539 on clk, 668 on pclk | `make own-scan-top` |
 | four-state reset, top | no control output unknown | pass on the routed netlists of both levels | `make own-reset-top` |
 
+The throughput figures come from the sustained workload (`test=workload`)
+at LANES = 2, the planned size, in the top's sign-off bench on RTL. The
+gatesim check runs the same workload on the synthesised and the final
+routed netlists of the closure build; it passes on both, and on the routed
+netlist prints the same 16.00, 16.00 and 15.91 pixels per clock.
+
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| `doc/` | specification (`plan.rst`), port and register behaviour (`interface.rst`), verification plan, design review |
+| `doc/` | specification (`plan.rst`), port and register behaviour (`interface.rst`), integration notes for the chip (`integration.rst`), verification plan, design review, the project's own checks |
 | `rtl/` | SystemVerilog, one module per file: `cancale_tex.sv` and `top/`, `tile/`, wrappers in `common/`, the SRAM's simulation model in `macros/` |
 | `model/` | bit-exact reference model and the generator of the testbench cases |
 | `tb/` | self-checking top-level testbench |
@@ -175,14 +181,14 @@ Open, each in `signoff/pending`:
 
 - the top's slack: setup -19.3 ps at SS behind `tex_ready` on `pix_credit`
   and output-stage `beat` registers, which the ECO's leaf delays did not
-  cover, and hold on the output stage's short `tex_ready` branches (-2.2 ps
+  cover (and -2.7 ps on one L1 request register), and hold on the output stage's short `tex_ready` branches (-2.2 ps
   at SS, -8.4 ps at TT, -14.2 ps at FF). Sign-off counts input budgets from
   the late arrival of the register nearest the mean and captures on the
   early one, so 5% of derate each way takes about 50 ps from that window
   at SS (doc/plan.rst);
 - the top's slew: 6 signal pins over 320 ps at SS (worst 345.5 ps);
 - the top's clocks: 22 of 1,390 port registers beyond 46.9 ps of the mean
-  (worst 47.7 ps, a span register), and 4 clock pins over 60 ps at TT (worst
+  (all span entry registers, worst 47.7 ps early), and 4 clock pins over 60 ps at TT (worst
   73.8 ps);
 - flat timing across both levels, which finds the same output-stage paths;
 - so the top is not signed off, and release 1.0 is not made. Two builds of
