@@ -213,6 +213,11 @@ Next
 - The hold window at FF on the short ``tex_ready`` branches needs delay on
   those branches alone. The branch repair tried here made timing worse for
   a reason not found; ``repair_timing`` buffers only at D.
-- The span registers' leaves and the receive buffer's gated clock net
-  that breaks the clock slew come from this build's tree and ECO and are
-  not diagnosed yet.
+- The clock-pin slew comes from one leaf of the register tree,
+  ``clknet_leaf_30_clk_regs``, whose BUFx12 drives 5 registers spread over
+  88 um in x (read from the eco database); the tree builder clustered them
+  across the receive buffers. A leaf length limit at the tree, or a buffer
+  that splits such a leaf in the ECO, is the fix.
+- The 22 span entry registers lie up to 47.7 ps before the mean, 0.8 ps
+  beyond the window; the leaf delays could cover the port registers that
+  are early as well as the output stage. Not run.
