@@ -122,18 +122,32 @@ grt::set_allow_congestion 1
 global_route -start_incremental
 set repairs $::env(ECO_REPAIRS)
 
-# output register
-# Its flops go to SLVT, whose setup and clock-to-output are 5 and 10 ps
-# shorter at SS in the same outline. A leaf whose flops still have less than
-# ECO_OUTPUT_INPUT_MARGIN of setup from tex_ready then gets a BUFx12 (about
-# 26 ps) before them, where its outputs keep ECO_OUTPUT_OUTPUT_MARGIN and the
-# leaf stays ECO_OUTPUT_MAX_OFFSET from the mean arrival, inside the port
-# registers' 46.9 ps. Arrivals (in seconds) and slacks (in the session's ps)
-# are read as routed, before the
-# placement estimates join the extracted parasitics: a master swap in that
-# mixed state stops the estimator (EST-0104).
+# output stage and port register clocks
+# The output register's flops go to SLVT, whose setup and clock-to-output
+# are 5 and 10 ps shorter at SS in the same outline. Then each leaf gets a
+# BUFx12 (about 26 ps) before its registers behind tex_ready that still have
+# less than ECO_OUTPUT_INPUT_MARGIN of setup, and before its input-port
+# registers that arrive more than ECO_PORT_EARLY before the mean, where the
+# leaf's outputs keep ECO_OUTPUT_OUTPUT_MARGIN and it stays within
+# ECO_OUTPUT_MAX_OFFSET of the mean arrival (the port registers' window is
+# 46.9 ps). The leaf of the register that the constraints took as the mean
+# arrival's reference is left alone, since the session's port budgets and
+# the constraints it writes count from it. Arrivals (in seconds) and slacks
+# (in the session's ps) are read as routed, before the placement estimates
+# join the extracted parasitics: a master swap in that mixed state stops the
+# estimator (EST-0104).
+proc eco_registers { pins } {
+  set cells {}
+  foreach pin $pins {
+    set cell [get_cells -quiet -of_objects $pin]
+    if { $cell eq "" } continue
+    set inst [sta::sta_to_db_inst $cell]
+    if { $inst eq "NULL" || ![[$inst getMaster] isSequential] } continue
+    dict set cells [get_full_name $cell] $cell
+  }
+  return [dict values $cells]
+}
 if { "output_register" in $repairs } {
-  # the fanin's start points include the reset port, whose cell is the top
   set output_registers {}
   foreach cell [get_fanin -to [get_ports {tex_valid tex_data[*]}] -startpoints_only -flat -only_cells] {
     if { [sta::sta_to_db_inst $cell] ne "NULL" } {
@@ -149,26 +163,48 @@ if { "output_register" in $repairs } {
     incr swapped
   }
   utl::info FLW 966 "$swapped output register flops to SLVT"
+
+  set ready_registers [eco_registers [get_fanout -from [get_ports tex_ready] -endpoints_only -flat]]
+  set port_registers [eco_registers [get_fanout -from [get_ports {span_valid span_data[*] l1_req_ready l1_ret_valid
+    l1_ret_data[*]}] -endpoints_only -flat]]
+  set chosen [array names ::clock_arrival::chosen clk,*]
+  if { [llength $chosen] != 1 } {
+    utl::error FLW 959 "expected one reference register for clk in the constraints, found [llength $chosen]"
+  }
+  set reference [string range [lindex $chosen 0] 4 end]
   lassign [::clock_arrival::measure clk] name latencies means
-  set mean [dict get $means [lindex $::env(CORNERS) 0]]
+  set slow [lindex $::env(CORNERS) 0]
+  set mean [dict get $means $slow]
   set leaves {}
-  foreach pin [get_pins -of_objects $output_registers -filter "name==CLK"] {
-    set cell [get_cells -of_objects $pin]
-    set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] clk [lindex $::env(CORNERS) 0]]
-    set input [get_property [get_pins -of_objects $cell -filter "name==D"] slack_max]
-    set output [get_property [get_pins -of_objects $cell -filter "name==QN"] slack_max]
-    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] [list $pin [expr { ($arrival - $mean) * 1e12 }] \
-      $input $output]
+  foreach {kind cells} [list ready $ready_registers port $port_registers] {
+    foreach cell $cells {
+      set pin [get_pins -of_objects $cell -filter "name==CLK"]
+      if { $pin eq "" } continue
+      set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+      if { ![dict exists $times clk $slow] } continue
+      set offset [expr { ([dict get $times clk $slow] - $mean) * 1e12 }]
+      set data [get_pins -of_objects $cell -filter "name==D"]
+      set out [get_pins -of_objects $cell -filter "name==QN"]
+      # clock gates have neither
+      if { $data eq "" || $out eq "" } continue
+      set input [get_property $data slack_max]
+      set output [get_property $out slack_max]
+      if { $kind eq "ready" && $input >= $::env(ECO_OUTPUT_INPUT_MARGIN) } continue
+      if { $kind eq "port" && $offset >= -$::env(ECO_PORT_EARLY) } continue
+      dict set leaves [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin] \
+        [list $pin $offset $input $output]
+    }
   }
   set delayed 0
-  dict for {leaf entries} $leaves {
+  dict for {leaf members} $leaves {
+    set entries [dict values $members]
     set offset [expr { [tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 1}]] / [llength $entries] }]
     set input [tcl::mathfunc::min {*}[lmap entry $entries {lindex $entry 2}]]
     set output [tcl::mathfunc::min {*}[lmap entry $entries {lindex $entry 3}]]
-    if { $input >= $::env(ECO_OUTPUT_INPUT_MARGIN) } continue
-    if { $offset + 26 > $::env(ECO_OUTPUT_MAX_OFFSET) || $output - 28 < $::env(ECO_OUTPUT_OUTPUT_MARGIN) } {
-      utl::info FLW 967 [format "leaf %s kept: %.1f ps after the mean, setup %.1f ps in and %.1f ps out" \
-        $leaf $offset $input $output]
+    if { [dict exists $members $reference] || $offset + 26 > $::env(ECO_OUTPUT_MAX_OFFSET) \
+      || $output - 28 < $::env(ECO_OUTPUT_OUTPUT_MARGIN) } {
+      utl::info FLW 967 [format "leaf %s kept: %d registers %.1f ps after the mean, setup %.1f ps in and %.1f ps out" \
+        $leaf [llength $entries] $offset $input $output]
       continue
     }
     set pins [lmap entry $entries {lindex $entry 0}]
@@ -182,11 +218,11 @@ if { "output_register" in $repairs } {
     insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets $leaf] -load_pins $pins \
       -location [list [ord::dbu_to_microns [expr { $xs / [llength $pins] }]] [ord::dbu_to_microns [expr { $ys / [llength $pins] }]]] \
       -buffer_name eco_output_clock_$delayed -net_name eco_output_clock_net_$delayed
-    utl::info FLW 965 [format "leaf %s delayed: %.1f ps after the mean, setup %.1f ps in and %.1f ps out" \
-      $leaf $offset $input $output]
+    utl::info FLW 965 [format "leaf %s delayed: %d registers %.1f ps after the mean, setup %.1f ps in and %.1f ps out" \
+      $leaf [llength $entries] $offset $input $output]
     incr delayed
   }
-  utl::info FLW 964 "$delayed of [dict size $leaves] output register leaves delayed"
+  utl::info FLW 964 "$delayed of [dict size $leaves] leaves delayed, reference $reference"
 }
 
 # Parasitics for the repair: the extracted ones for every net as routed,

@@ -104,7 +104,7 @@ top-final: top-route
 # tiles' layout.
 TOP_ECO_RESULTS := build/top/results/asap7/cancale_tex/eco
 TOP_ECO_SETTINGS := ECO_REPAIRS='output_register design setup hold' \
-  ECO_OUTPUT_INPUT_MARGIN=10 ECO_OUTPUT_OUTPUT_MARGIN=15 ECO_OUTPUT_MAX_OFFSET=40 \
+  ECO_OUTPUT_INPUT_MARGIN=10 ECO_OUTPUT_OUTPUT_MARGIN=15 ECO_OUTPUT_MAX_OFFSET=40 ECO_PORT_EARLY=35 \
   ECO_SLEW_MARGIN=20 ECO_SETUP_MARGIN=30 ECO_HOLD_MARGIN=10 ECO_REROUTE=all
 top-eco: top-final
 	$(call staged,$(TOP_STAMPS)/eco,flow/top/eco_route.tcl $(TOP_FINAL_INPUTS) $(TOP_TILE_GDS),$(TOP_STAMPS)/final,$(TOP_SETTINGS) $(TOP_ECO_SETTINGS),\
