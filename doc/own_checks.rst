@@ -191,8 +191,8 @@ The routed netlists are the tile's ECO variant
 (``build/tile/results/asap7/cancale_tile/eco``) and the top's eco variant
 (``build/top/results/asap7/cancale_tex/eco``) of the previous build, and the
 previous build's grid-stage variant, run with ``--top-netlist``. The top's
-check was run again on the closure build's eco variant (flow of
-``f0a0634``) and passed the same way (6 of 6 outputs unknown before reset,
+check was run again on the closure build's eco variants (flows of
+``f0a0634`` and ``9f6b6c3``) and passed the same way (6 of 6 outputs unknown before reset,
 1,013 samples, none unknown after). Times are Icarus's compile and run.
 
 =====  ===============================================  ============================  ======================
@@ -510,9 +510,9 @@ Runs on the hand-off databases
 The results above come from the netlists that stood while the scripts were
 written. The runs below are on the hand-off databases: the tile's ECO
 variant (``build/tile/results/asap7/cancale_tile/eco``, commit ``58dc196``)
-and the top's eco variant of the closure build
+and the top's eco variant of the closure build's third ECO
 (``build/top/results/asap7/cancale_tex/eco``, built by the flow of commit
-``f0a0634``), each run by its ``make own-...`` target.
+``9f6b6c3``), each run by its ``make own-...`` target.
 
 =====================  ==============================================  =====================================
 target                 netlists                                        result
@@ -532,19 +532,15 @@ target                 netlists                                        result
 ``own-loop-report``    tile ECO ``6_final.v`` and                      pass, 71 loop registers, ten worst
                        ``6_final.spef``, SS                            paths +159.2 to +395.0 ps, depth 5 to
                                                                        14, no SLVT cell on them
-``own-flat-timing``    top eco and tile ECO ``6_final.v`` and          **fail**: func SS setup -4.25 ps
-                       ``6_final.spef``                                (``tex_ready`` to ``pix_credit``, and
-                                                                       one request register), hold -16.44
-                                                                       ps; func FF hold -24.12 ps; shift FF
-                                                                       hold -9.71 ps; the hold misses on
-                                                                       ``tex_ready`` into the output stage
-                                                                       (worst ``beat[182]``) and on L1
-                                                                       return registers
+``own-flat-timing``    top eco and tile ECO ``6_final.v`` and          **fail**: func SS setup -6.33 ps
+                       ``6_final.spef``                                (``tex_ready`` to ``pix_credit``) and
+                                                                       hold -0.77 ps, func FF hold -1.87 ps;
+                                                                       shift met
 ``own-port-skew``      top eco ``6_final.odb`` and                     pass, 492 filter-port registers
-                       ``6_final.spef``                                within 39.9 ps at SS, 36.5 ps at TT,
-                                                                       34.7 ps at FF (limit 80 ps)
-``own-vt-share``       tile ECO and top eco ``6_final.v``              pass, 0.95% SLVT in the tile, 5.06%
-                                                                       (1,703 of 33,626) in the top
+                       ``6_final.spef``                                within 42.3 ps at SS, 35.7 ps at TT,
+                                                                       34.0 ps at FF (limit 80 ps)
+``own-vt-share``       tile ECO and top eco ``6_final.v``              pass, 0.95% SLVT in the tile, 5.14%
+                                                                       (1,734 of 33,719) in the top
 =====================  ==============================================  =====================================
 
 The flat timing misses are the top's own paths, the same class that its

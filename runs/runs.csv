@@ -32,3 +32,4 @@ top_cts_7,top,clock tree (output register leaves balanced),2.8,,-25.1,,,,
 top_grt_7,top,global route,-14.6,,-25.1,0,,,
 top_route_2,top,detailed route and final report (base),-16.7,-1651.8,,0,0,,
 top_eco_2,top,routed ECO (eco variant; sign-off at f0a0634),-19.3,-57.0,-14.2,0,0,4830,33626
+top_eco_3,top,routed ECO third attempt (eco variant; sign-off at 9f6b6c3),-19.6,-211.1,7.2,0,0,4840,33719

@@ -178,46 +178,81 @@ reset, filter-port skew 39.9 ps at SS, Vt share 5.06% in the top) except
 flat timing: func SS setup -4.25 ps and hold -16.44 ps, func FF hold
 -24.12 ps and shift FF hold -9.71 ps, on the same output-stage paths.
 
+Third attempt
+-------------
+
+The ECO's clock step was widened at ``9f6b6c3``: a leaf gets its BUFx12
+before every register behind ``tex_ready`` with less than 10 ps of setup
+(``pix_credit`` and the ``beat`` registers too, not only the output
+register), and before the input-port registers that arrive more than
+35 ps before the mean; the leaf of the register that the constraints took
+as the mean arrival's reference is never delayed, so that the session's
+budgets and the constraints it writes stay true. 26 of 40 leaves were
+delayed, among them the 8 leaves of the early span entry registers::
+
+    [INFO FLW-0965] leaf clknet_2_0__leaf_u_span_dispatch.gen_span_entry[0].u_entry.gated_clk delayed: 16 registers -44.2 ps after the mean, setup 286.7 ps in and 427.3 ps out
+    [INFO FLW-0964] 26 of 40 leaves delayed, reference u_pixel_collector.tex_data[311]$_DFFE_PP_/CLK
+    [INFO FLW-0980] after hold repair: setup 0.2 ps, hold 8.1 ps, 0 slew and 0 capacitance misses
+
+The reroute converged to no violation (14028, 2392, 1554, 114, 6, 1, 0).
+Sign-off (``build/signoff_runs/top3``, figures recorded in
+runs/signoff.csv)::
+
+    SIGNOFF OPEN cancale_tex (not signed off): 26 passed; open: slack, clocks, electrical
+
+- **slack.** Hold is met at every corner in both modes (+14.3 ps at SS,
+  +11.5 ps at TT, +7.2 ps at FF). Setup misses by 19.6 ps at SS on 51
+  endpoints behind ``tex_ready`` (TNS -211 ps), the worst ``pix_credit``
+  and ``tex_data[214]``: their leaves were delayed, but the new nets were
+  estimated from placement in the ECO and came out slower as routed
+  (the session read +0.2 ps).
+- **clocks.** The port registers are within the window (38.8 ps, limit
+  46.9 ps). The clock-pin slew of the one spread leaf remains (73.7 ps at
+  TT on 4 pins).
+- **electrical.** 5 pins over 320 ps at every corner, worst 415.3 ps at SS
+  on the repair buffer of an L1 return input.
+
+Flat timing on the same databases: setup -6.33 ps and hold -0.77 ps at SS,
+hold -1.87 ps at FF; shift met. The other own checks pass (scan shift,
+four-state reset, filter-port skew 42.3 ps at SS, Vt share 5.14%).
+
 Results
 -------
 
-====================  =================  =================  =================
-figure at SS          previous build     this build, flow   this build,
-                      (sign-off)         (routed, base)     sign-off (eco)
-====================  =================  =================  =================
-setup WNS             -15.3 ps           -13.2 ps           -19.3 ps
-hold WNS (worst       -6.7 ps (SS)       -15.7 ps           -14.2 ps (FF)
+====================  ===============  ===============  ===============  ===============
+figure at SS          previous build   closure, flow    closure,         third attempt,
+                      (sign-off)       (routed, base)   sign-off (eco)   sign-off (eco)
+====================  ===============  ===============  ===============  ===============
+setup WNS             -15.3 ps         -13.2 ps         -19.3 ps         -19.6 ps
+hold WNS (worst       -6.7 ps (SS)     -15.7 ps         -14.2 ps (FF)    +7.2 ps (FF)
 corner)
-slew pins over        29                 17                 6
-port registers over   6 (50.3 ps)        -                  22 (47.7 ps)
-clock-pin slew, TT    53.0 ps            -                  73.8 ps
-L1 channel nets       342                0                  0
-SLVT share            3.13%              -                  5.06%
-IR drop (VSS)         1.90%              -                  1.89%
-power at TT           159.4 mW           -                  159.9 mW
-DRC                   0                  -                  0
-====================  =================  =================  =================
+slew pins over        29               17               6                5
+port registers over   6 (50.3 ps)      -                22 (47.7 ps)     0 (38.8 ps)
+clock-pin slew, TT    53.0 ps          -                73.8 ps          73.7 ps
+L1 channel nets       342              0                0                0
+SLVT share            3.13%            -                5.06%            5.14%
+IR drop (VSS)         1.90%            -                1.89%            1.89%
+power at TT           159.4 mW         -                159.9 mW         159.9 mW
+DRC                   0                -                0                0
+====================  ===============  ===============  ===============  ===============
 
 The second column reads the routed base with the flow's constraints in the
-ECO session (``as routed``). This is the second build through sign-off
-with the top's slack, clocks and electrical open, and these stay in
-signoff/pending with the figures above.
+ECO session (``as routed``). Three attempts have now reached sign-off with
+the top's slack, clocks and electrical open (the first build, the closure
+build and its third ECO); these classes stay in signoff/pending with the
+third attempt's figures, and its eco variant is the hand-off.
 
 Next
 ----
 
-- The leaf delays should cover every register behind ``tex_ready``
-  (``pix_credit``, ``beat``), not only the output register, and the ECO
-  should read its constraints again after changing the clock, so that the
-  reference register and the repair see the final tree.
-- The hold window at FF on the short ``tex_ready`` branches needs delay on
-  those branches alone. The branch repair tried here made timing worse for
-  a reason not found; ``repair_timing`` buffers only at D.
+- Setup behind ``tex_ready``: the ECO's leaf delays are judged on
+  placement estimates for the nets they make; judging them after the
+  reroute (a second, swap-only round with the extracted parasitics) or
+  building the offsets into the tree stage would close the last 20 ps.
 - The clock-pin slew comes from one leaf of the register tree,
   ``clknet_leaf_30_clk_regs``, whose BUFx12 drives 5 registers spread over
   88 um in x (read from the eco database); the tree builder clustered them
   across the receive buffers. A leaf length limit at the tree, or a buffer
   that splits such a leaf in the ECO, is the fix.
-- The 22 span entry registers lie up to 47.7 ps before the mean, 0.8 ps
-  beyond the window; the leaf delays could cover the port registers that
-  are early as well as the output stage. Not run.
+- The 5 slew pins are on L1 return inputs where they reach the spine;
+  the ECO's repair sees their new nets through placement estimates.

@@ -21,9 +21,9 @@ on their way down to the spine. The tile's own picture is
 `runs/tile_routed.png`.
 
 The tile is signed off (`SIGNOFF PASS`). The top is routed, repaired and run
-through the whole sign-off, which it does not pass (`SIGNOFF OPEN`: slack,
-clocks and electrical are open, every other check passes or does not
-apply), so the top is not signed off. The state is given below.
+through the whole sign-off, which it does not pass (`SIGNOFF OPEN`: setup,
+signal slew and clock-pin slew are open, every other check passes or does
+not apply), so the top is not signed off. The state is given below.
 
 ## Targets and results
 
@@ -31,9 +31,9 @@ Each figure names the run that made it. Tile sign-off figures are from
 `signoff run signoff/cancale_tile.toml -j 8 --record` on the tile's ECO
 variant at commit `58dc196`. Top figures are from the whole `signoff run
 signoff/cancale_tex.toml -j 10 --record` on the top's eco variant of the
-closure build, whose databases the flow of commit `f0a0634` builds (logs
-in `build/signoff_runs/top`), and from the project's own checks on the same
-databases. Both runs are recorded in `runs/signoff.csv`. Earlier top figures
+closure build's third attempt, whose databases the flow of commit
+`9f6b6c3` builds (logs in `build/signoff_runs/top3`), and from the project's
+own checks on the same databases. Both runs are recorded in `runs/signoff.csv`. Earlier top figures
 come from the runs' records in `runs/`.
 
 | target | specification | measured | run |
@@ -57,18 +57,18 @@ come from the runs' records in `runs/`.
 | SLVT share, tile | at most 32% of cells | 0.95% (311 of 32,726) | `scripts/vt_share.py` on the tile ECO netlist |
 | scan shift, tile | every chain shifts | 2 chains of 1,871 flops pass | `make own-scan-tile` |
 | four-state reset, tile | no control output unknown | pass on the routed netlist | `make own-reset-tile` |
-| top size | 30,000 cells ceiling | 19,457 synthesised (17,798 logic cells); 33,626 placed with taps and repair buffers | top sign-off |
+| top size | 30,000 cells ceiling | 19,457 synthesised (17,798 logic cells); 33,719 placed with taps and repair buffers | top sign-off |
 | die outline | 1.3 : 1 | 353.457 x 271.890 um die, core (1.080, 1.080) to (352.377, 270.810) um | runs/top_real_tile_placement.rst |
 | top clock tree | tiles balanced with the top | tile pins 267.9 to 268.6 ps, registers 537.8 ps mean, tile insertion 264.3 ps (SS, after the tree, late arrivals); 507.0 ps mean arrival at sign-off | runs/top_closure.rst; top sign-off |
-| top port registers | within 5% of the period of the mean arrival | **miss**: 22 of 1,390 beyond 46.9 ps at SS, all of them span entry registers, worst 47.7 ps early | top sign-off |
-| filter-port register skew | at most 80 ps | 39.9 ps at SS, 36.5 ps at TT, 34.7 ps at FF | `make own-port-skew` |
-| top setup and hold | met in both modes at SS, TT, FF | **miss**: setup -19.3 ps (func, SS, 13 endpoints, 12 of them behind `tex_ready`), hold -2.2 ps at SS, -8.4 ps at TT, -14.2 ps at FF (output stage behind `tex_ready`) | top sign-off |
-| top slew | 320 ps signals, 60 ps clock pins at TT | **miss**: 6 signal pins at SS, worst 345.5 ps (29 in the previous build, 268 before its ECO); 4 clock pins at TT, worst 73.8 ps | top sign-off |
-| flat timing across both levels | met | **miss**: setup -4.25 ps, hold -16.44 ps at SS in func, hold -24.12 ps at FF, shift FF hold -9.71 ps (the top's own output-stage and L1 return paths) | `make own-flat-timing` |
+| top port registers | within 5% of the period of the mean arrival | 38.8 ps at SS (limit 46.9 ps) | top sign-off |
+| filter-port register skew | at most 80 ps | 42.3 ps at SS, 35.7 ps at TT, 34.0 ps at FF | `make own-port-skew` |
+| top setup and hold | met in both modes at SS, TT, FF | **miss**: setup -19.6 ps (func, SS, 51 endpoints behind `tex_ready`, TNS -211 ps); hold met (+14.3 ps at SS, +11.5 ps at TT, +7.2 ps at FF) | top sign-off |
+| top slew | 320 ps signals, 60 ps clock pins at TT | **miss**: 5 signal pins at each corner, worst 415.3 ps at SS (29 in the first build, 268 before its ECO); 4 clock pins at TT, worst 73.7 ps | top sign-off |
+| flat timing across both levels | met | **miss**: setup -6.33 ps and hold -0.77 ps at SS in func, hold -1.87 ps at FF; shift met | `make own-flat-timing` |
 | top DRC, LVS, routing | clean | 0 DRC in the 202 of 1,008 windows that the deck ran on, LVS pass, 0 router violations | top sign-off |
 | static IR drop, top | at most 2% | 1.89% (VSS, 13.2 mV), 1.65% (VDD, 11.5 mV), at 159.9 mW | top sign-off |
 | top power | - | 159.9 mW at TT on `test=workload`, 142.1 mW of it in the tiles | top sign-off |
-| SLVT share, top | at most 32% of cells | 5.06% (1,703 of 33,626) | `make own-vt-share` |
+| SLVT share, top | at most 32% of cells | 5.14% (1,734 of 33,719) | `make own-vt-share` |
 | scan shift, top | every chain shifts | 19 chains pass: 16 of 1,871 flops through the tiles, 2,538 and 2,539 on clk, 668 on pclk | `make own-scan-top` |
 | four-state reset, top | no control output unknown | pass on the routed netlists of both levels | `make own-reset-top` |
 
@@ -173,39 +173,42 @@ floorplan with a width check, the L1 pins over the north tiles and M3 and
 M5 closed in the north channels (342 channel nets to none), the scan ports
 buffered after stitching, the output register's leaves balanced after the
 tree, the reset gate of `tex_valid` by its pin, setup, hold and slew
-margins, and, in the routed ECO, SLVT flops and per-leaf clock delays for
-the output register. Its sign-off (flow of `f0a0634`) gives `SIGNOFF OPEN`:
-26 checks pass, DRC, LVS, IR drop, power and the bench among them, and
-antenna does not apply (the kit has no antenna rules).
+margins, and, in the routed ECO, SLVT flops for the output register and
+per-leaf clock delays for the registers behind `tex_ready` and the early
+input-port registers. Its third ECO attempt (flow of `9f6b6c3`) gives
+`SIGNOFF OPEN`: 26 checks pass, DRC, LVS, IR drop, power, the bench and
+goals among them, hold is met at every corner and the port registers are
+within their window; antenna does not apply (the kit has no antenna rules).
+Its eco variant is the top's hand-off.
 
 Open, each in `signoff/pending`:
 
-- the top's slack: setup -19.3 ps at SS behind `tex_ready` on `pix_credit`
-  and output-stage `beat` registers, which the ECO's leaf delays did not
-  cover (and -2.7 ps on one L1 request register), and hold on the output stage's short `tex_ready` branches (-2.2 ps
-  at SS, -8.4 ps at TT, -14.2 ps at FF). Sign-off counts input budgets from
-  the late arrival of the register nearest the mean and captures on the
-  early one, so 5% of derate each way takes about 50 ps from that window
-  at SS (doc/plan.rst);
-- the top's slew: 6 signal pins over 320 ps at SS (worst 345.5 ps);
-- the top's clocks: 22 of 1,390 port registers beyond 46.9 ps of the mean
-  (all span entry registers, worst 47.7 ps early), and 4 clock pins over 60 ps at TT (worst
-  73.8 ps);
-- flat timing across both levels, which finds the same output-stage paths;
-- so the top is not signed off, and release 1.0 is not made. Two builds of
-  the top have reached sign-off with these classes open; the third attempt
-  (leaf delays for every register behind `tex_ready`, the ECO reading its
-  constraints again after the clock changes, and hold delay on the short
-  branches alone) is described in runs/top_closure.rst and not run;
+- the top's setup: -19.6 ps at SS on 51 endpoints behind `tex_ready`
+  (`pix_credit` and output-register inputs). Sign-off counts input budgets
+  from the late arrival of the register nearest the mean and captures on
+  the early one, so 5% of derate each way takes about 50 ps from that
+  window at SS (doc/plan.rst). The ECO judges its clock delays on placement
+  estimates for the nets it makes, and they came out slower as routed;
+- the top's slew: 5 signal pins over 320 ps at each corner (worst 415.3 ps
+  at SS, on L1 return inputs in the spine), and 4 clock pins over 60 ps at
+  TT (73.7 ps) on one register-tree leaf spread over 88 um;
+- flat timing across both levels, which finds the same setup paths and
+  hold misses under 2 ps;
+- so the top is not signed off. Three attempts have reached sign-off with
+  these classes open (the first build, the closure build and its third
+  ECO), so they stay listed with their best figures; release 1.0, which
+  would go ahead from this hand-off, is not made yet;
 - one clean `make signoff` of both levels from an empty build folder has
   not been run in one go; the tile's figures come from its run at
   `58dc196` and the top's from the closure build;
-- the top's DRC runs, as the sign-off deck does, on a draw of the die's
+- the top's DRC runs, as the sign-off deck does, on 202 of the die's 1,008
   windows, and other draws (`--seed`) are not run;
 - survivors 4, 24 and 90 of the mutant draw, which change nothing that the
   specification fixes at the ports (doc/verification.rst gives the reasons);
 - the top's chains are not reordered by clock leaf, so their scan links
   carry hold buffers (runs/top_clock_tree.rst);
+- doc/integration.rst gives the figures of the closure build's second ECO
+  (flow of `f0a0634`); the hand-off's own figures are those above;
 - the flow's own abstracts (`make top-views`, `make tile-views`) stop their
   obstructions at the extent of the block's shapes, so their outer edges
   are open by about a micron; `make handoff` widens them to the die. The
