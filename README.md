@@ -151,6 +151,17 @@ three SPEF files are equal. The SDC files are the committed constraints,
 which source the sign-off command's `sdc.tcl` for their port budgets. The
 tile takes about 3 minutes and the top 4.5.
 
+## Release
+
+Release 1.0 is commit `2dbca4c` (runs/release_1_0.rst): the tile as signed
+off, and the top's hand-off from the closure build's third ECO, built by the
+flow of commit `9f6b6c3`. The top is **not signed off**. Its setup
+(-19.6 ps at SS behind `tex_ready`), signal slew (5 pins) and clock-pin
+slew (4 pins at TT) stay open after three attempts and are listed in
+`signoff/pending`. Under the release bars the tile gives `SIGNOFF PASS`,
+and the top fails on those three checks (its release run's DRC had not
+finished when this was written).
+
 ## State
 
 RTL freeze is declared at commit `58dc196` (doc/plan.rst). Later RTL changes
@@ -196,8 +207,8 @@ Open, each in `signoff/pending`:
   hold misses under 2 ps;
 - so the top is not signed off. Three attempts have reached sign-off with
   these classes open (the first build, the closure build and its third
-  ECO), so they stay listed with their best figures; release 1.0, which
-  would go ahead from this hand-off, is not made yet;
+  ECO), so they stay listed with their best figures, and release 1.0 went
+  ahead from this hand-off (see Release);
 - one clean `make signoff` of both levels from an empty build folder has
   not been run in one go; the tile's figures come from its run at
   `58dc196` and the top's from the closure build;
