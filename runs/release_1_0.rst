@@ -16,11 +16,9 @@ command                                                verdict
 ``signoff run signoff/cancale_tile.toml --release``    ``SIGNOFF PASS cancale_tile: 29 passed; not
                                                        applicable: frozen, antenna, rebuilt, levels,
                                                        goals``
-``signoff run signoff/cancale_tex.toml --release``     slack, clocks and electrical, the open items,
-                                                       fail under the release bars; the other checks
-                                                       that had finished pass or do not apply, and
-                                                       its DRC had not finished when this record was
-                                                       written
+``signoff run signoff/cancale_tex.toml --release``     ``SIGNOFF FAIL cancale_tex: 27 passed; failed:
+                                                       slack, clocks, electrical; not applicable:
+                                                       frozen, antenna, rebuilt, faults``
 =====================================================  ===================================================
 
 The release's figures are those of the README's target table: for the top,

@@ -158,9 +158,9 @@ off, and the top's hand-off from the closure build's third ECO, built by the
 flow of commit `9f6b6c3`. The top is **not signed off**. Its setup
 (-19.6 ps at SS behind `tex_ready`), signal slew (5 pins) and clock-pin
 slew (4 pins at TT) stay open after three attempts and are listed in
-`signoff/pending`. Under the release bars the tile gives `SIGNOFF PASS`,
-and the top fails on those three checks (its release run's DRC had not
-finished when this was written).
+`signoff/pending`. Under the release bars the tile gives `SIGNOFF PASS`
+(29 checks), and the top `SIGNOFF FAIL` on exactly those three checks, with
+27 passing, DRC and LVS among them.
 
 ## State
 
