@@ -46,7 +46,7 @@ TOP_CTS_INPUTS := flow/top/clock_tree.tcl flow/top/cts_repair.tcl flow/top/tile_
 TOP_FINAL_INPUTS := flow/top/layer_rc.tcl flow/top/final_timing.tcl
 
 .PHONY: top-tile-views top-standin top-synth top-floorplan top-place top-global-route top-cts top-grt top-route \
-  top-final top-eco top-views top-power-sources top-checks top-picture top-final-picture
+  top-final top-eco top-eco-fix top-eco-swap top-views top-power-sources top-checks top-picture top-final-picture
 
 TOP_STANDIN_WIDTH ?= 64
 TOP_STANDIN_HEIGHT ?= 81
@@ -86,10 +86,10 @@ top-route: top-grt
 # tiles' layout merged
 # hand-off views of the top, each corner in a session of its own
 TOP_VIEW_INPUTS := flow/common/abstract.tcl constraints/top/func.sdc
-top-views: top-eco
-	$(call staged,$(TOP_STAMPS)/views,$(TOP_VIEW_INPUTS),$(TOP_STAMPS)/eco,$(TOP_SETTINGS),\
+top-views: top-eco-swap
+	$(call staged,$(TOP_STAMPS)/views,$(TOP_VIEW_INPUTS),$(TOP_STAMPS)/eco_swap,$(TOP_SETTINGS),\
 	  for corner in slow typical fast; do \
-	    $(TOP_ORFS) FLOW_VARIANT=eco TILE_LIB_TYPICAL=$(abspath $(TOP_TILE_DIR)/cancale_tile_typical.lib) DONT_USE_CELLS='$(DONT_USE)' \
+	    $(TOP_ORFS) FLOW_VARIANT=eco_swap TILE_LIB_TYPICAL=$(abspath $(TOP_TILE_DIR)/cancale_tile_typical.lib) DONT_USE_CELLS='$(DONT_USE)' \
 	      ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=6_final RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
 	      RUN_LOG_NAME_STEM=abstract_$$corner run || exit 1; \
 	  done)
@@ -113,8 +113,37 @@ top-eco: top-final
 	    RUN_SCRIPT=$(CURDIR)/flow/top/eco_route.tcl RUN_LOG_NAME_STEM=eco_route run && \
 	  $(TOP_ORFS) FLOW_VARIANT=eco DONT_USE_CELLS='$(DONT_USE)' do-6_final.sdc do-6_report do-gds,cat flow/top/config.mk)
 
-# The routed ECO's result is the top's hand-off.
-TOP_HANDOFF_RESULTS := $(TOP_ECO_RESULTS)
+# Second repair on the routed top, judged on the first ECO's extraction at
+# the slow, typical and fast corners (flow/top/eco_fix.tcl): larger buffers
+# and no hold buffers that hold no longer needs on paths short of setup,
+# buffers on long wires, clock leaves over the clock slew split, and a new
+# global route of the whole top with the flow's settings, then a full
+# detailed route. Its result is the eco_fix variant.
+TOP_FIX_RESULTS := build/top/results/asap7/cancale_tex/eco_fix
+TOP_FIX_SETTINGS := ECO_FIX_SETUP_MARGIN=5 ECO_FIX_HOLD_MARGIN=8 ECO_FIX_SIZE_GAIN=1 ECO_FIX_WIRE_DELAY=45 \
+  ECO_FIX_REPEATER=BUFx6f_ASAP7_75t_SL ECO_FIX_CLOCK_SLEW=54 ECO_FIX_SPLIT_HOLD=25 ECO_FIX_CHANNEL_LENGTH=20
+TOP_THREE_CORNERS = CORNERS='slow typical fast' TILE_LIB_TYPICAL=$(abspath $(TOP_TILE_DIR)/cancale_tile_typical.lib)
+top-eco-fix: top-eco
+	$(call staged,$(TOP_STAMPS)/eco_fix,flow/top/eco_fix.tcl flow/top/fastroute.tcl flow/top/detail_route_layers.tcl \
+	  $(TOP_FINAL_INPUTS) $(TOP_TILE_GDS),$(TOP_STAMPS)/eco,$(TOP_SETTINGS) $(TOP_FIX_SETTINGS),\
+	  mkdir -p $(TOP_FIX_RESULTS) && cp $(TOP_ECO_RESULTS)/5_route.sdc $(TOP_FIX_RESULTS)/ && \
+	  $(TOP_ORFS) FLOW_VARIANT=eco_fix DONT_USE_CELLS='$(DONT_USE)' ECO_SOURCE=$(CURDIR)/$(TOP_ECO_RESULTS) \
+	    $(TOP_THREE_CORNERS) $(TOP_FIX_SETTINGS) RUN_SCRIPT=$(CURDIR)/flow/top/eco_fix.tcl RUN_LOG_NAME_STEM=eco_fix run && \
+	  $(TOP_ORFS) FLOW_VARIANT=eco_fix DONT_USE_CELLS='$(DONT_USE)' do-6_final.sdc do-6_report do-gds,cat flow/top/config.mk)
+
+# Threshold-voltage swaps on the second repair's routed top, judged on its
+# extraction at three corners (flow/top/eco_swap.tcl). No wire changes. Its
+# result, the eco_swap variant, is the top's hand-off.
+TOP_SWAP_RESULTS := build/top/results/asap7/cancale_tex/eco_swap
+TOP_SWAP_SETTINGS := ECO_SWAP_SETUP_MARGIN=3 ECO_SWAP_HOLD_MARGIN=3
+top-eco-swap: top-eco-fix
+	$(call staged,$(TOP_STAMPS)/eco_swap,flow/top/eco_swap.tcl $(TOP_FINAL_INPUTS) $(TOP_TILE_GDS),$(TOP_STAMPS)/eco_fix,$(TOP_SETTINGS) $(TOP_SWAP_SETTINGS),\
+	  mkdir -p $(TOP_SWAP_RESULTS) && cp $(TOP_FIX_RESULTS)/5_route.sdc $(TOP_SWAP_RESULTS)/ && \
+	  $(TOP_ORFS) FLOW_VARIANT=eco_swap DONT_USE_CELLS='$(DONT_USE)' ECO_SOURCE=$(CURDIR)/$(TOP_FIX_RESULTS) \
+	    $(TOP_THREE_CORNERS) $(TOP_SWAP_SETTINGS) RUN_SCRIPT=$(CURDIR)/flow/top/eco_swap.tcl RUN_LOG_NAME_STEM=eco_swap run && \
+	  $(TOP_ORFS) FLOW_VARIANT=eco_swap DONT_USE_CELLS='$(DONT_USE)' do-6_final.sdc do-6_report do-gds,cat flow/top/config.mk)
+
+TOP_HANDOFF_RESULTS := $(TOP_SWAP_RESULTS)
 
 # feed points of the chip grid for sign-off's drop analysis, from the straps
 top-power-sources: top-global-route flow/top/power_sources.py
@@ -139,6 +168,6 @@ top-picture: top-global-route
 
 # picture of the routed top from its merged hand-off GDS: the top cell's own
 # routing, without the supply mesh above M7
-top-final-picture: top-eco flow/top/final_picture.py
+top-final-picture: top-eco-swap flow/top/final_picture.py
 	klayout -zz -r flow/top/final_picture.py -rd layout=$(TOP_HANDOFF_RESULTS)/6_final.gds \
 	  -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd out=$(TOP_HANDOFF_RESULTS)/routed.png
