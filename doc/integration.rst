@@ -341,11 +341,12 @@ Figures
 -------
 
 The figures below come from the closure build's second ECO (flow of commit
-``f0a0634``). The hand-off is its third ECO (flow of ``9f6b6c3``), whose
-sign-off differs in these figures: setup -19.6 ps at SS on 51 endpoints,
-hold met at every corner (+7.2 ps at FF), port registers within 38.8 ps of
-the mean, 5 signal pins over the slew limit (worst 415.3 ps), clock-pin
-slew 73.7 ps at TT, and the same drop and power (runs/top_closure.rst).
+``f0a0634``). The hand-off is its fourth attempt's eco_swap variant (flow
+of ``d31e2ce``), whose sign-off differs in these figures: setup -13.5 ps at
+SS on 81 endpoints, hold met at every corner (+4.9 ps at FF), port
+registers within 39.0 ps of the mean, 6 signal pins over the slew limit
+(worst 414.4 ps), clock-pin slew 40.9 ps at TT, and the same drop and power
+(runs/top_closure.rst).
 
 The table below is the only place where measured figures stand. Its runs
 are these.

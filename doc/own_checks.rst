@@ -510,39 +510,46 @@ Runs on the hand-off databases
 The results above come from the netlists that stood while the scripts were
 written. The runs below are on the hand-off databases: the tile's ECO
 variant (``build/tile/results/asap7/cancale_tile/eco``, commit ``58dc196``)
-and the top's eco variant of the closure build's third ECO
-(``build/top/results/asap7/cancale_tex/eco``, built by the flow of commit
-``9f6b6c3``), each run by its ``make own-...`` target.
+and the top's eco_swap variant of the closure build's fourth attempt
+(``build/top/results/asap7/cancale_tex/eco_swap``, built by the flow of
+commit ``d31e2ce``), each run by its ``make own-...`` target. The top's
+rows (scan, reset, flat timing, port skew, Vt share) were run on that
+variant; the tile-only rows (``own-scan-tile``, ``own-reset-tile``,
+``own-loop-report``) are from their runs on the same tile databases for
+the third attempt, and the tile has not changed since.
 
 =====================  ==============================================  =====================================
 target                 netlists                                        result
 =====================  ==============================================  =====================================
 ``own-scan-tile``      tile ECO ``6_final.v``                          pass, 2 chains of 1,871 flops, each
                                                                        inverting 1,871 times
-``own-scan-top``       top eco and tile ECO ``6_final.v``              pass, 19 chains: 16 through the tiles
+``own-scan-top``       top eco_swap and tile ECO ``6_final.v``         pass, 19 chains: 16 through the tiles
                                                                        (1,871 flops), 2,538 and 2,539 flops
                                                                        on clk, 668 on pclk; 2,603 bits
                                                                        shifted through each
 ``own-reset-tile``     tile ECO ``6_final.v``                          pass, 4 of 4 control outputs unknown
                                                                        before reset, 200 samples, none
                                                                        unknown after
-``own-reset-top``      top eco and tile ECO ``6_final.v``              pass, 6 of 6 control outputs unknown
+``own-reset-top``      top eco_swap and tile ECO ``6_final.v``         pass, 6 of 6 control outputs unknown
                                                                        before reset, 1,013 samples, none
                                                                        unknown after
 ``own-loop-report``    tile ECO ``6_final.v`` and                      pass, 71 loop registers, ten worst
                        ``6_final.spef``, SS                            paths +159.2 to +395.0 ps, depth 5 to
                                                                        14, no SLVT cell on them
-``own-flat-timing``    top eco and tile ECO ``6_final.v`` and          **fail**: func SS setup -6.33 ps
-                       ``6_final.spef``                                (``tex_ready`` to ``pix_credit``) and
-                                                                       hold -0.77 ps, func FF hold -1.87 ps;
-                                                                       shift met
-``own-port-skew``      top eco ``6_final.odb`` and                     pass, 492 filter-port registers
-                       ``6_final.spef``                                within 42.3 ps at SS, 35.7 ps at TT,
-                                                                       34.0 ps at FF (limit 80 ps)
-``own-vt-share``       tile ECO and top eco ``6_final.v``              pass, 0.95% SLVT in the tile, 5.14%
-                                                                       (1,734 of 33,719) in the top
+``own-flat-timing``    top eco_swap and tile ECO ``6_final.v``         **fail**: func SS hold -1.53 ps
+                       and ``6_final.spef``                            (``l1_ret_data[161]``), func FF hold
+                                                                       -1.36 ps (``span_data[14]``); setup
+                                                                       met (+1.73 ps at SS); shift met
+``own-port-skew``      top eco_swap ``6_final.odb`` and                pass, 492 filter-port registers
+                       ``6_final.spef``                                within 47.8 ps at SS, 39.4 ps at TT,
+                                                                       35.6 ps at FF (limit 80 ps)
+``own-vt-share``       tile ECO and top eco_swap ``6_final.v``         pass, 0.95% SLVT in the tile, 5.32%
+                                                                       (1,792 of 33,708) in the top
 =====================  ==============================================  =====================================
 
-The flat timing misses are the top's own paths, the same class that its
-sign-off run reports (runs/top_closure.rst); no path inside a tile or
-across a tile's edge is worse.
+The flat timing misses are the top's own input paths, whose budgets have
+no minimum delay; no path inside a tile or across a tile's edge is worse.
+Flat, with the tiles' netlists in place of their views, the top's setup
+paths behind ``tex_ready`` read +1.73 ps where its sign-off reads
+-13.5 ps: the two count the input budget from different reference
+arrivals (runs/top_closure.rst).

@@ -33,3 +33,6 @@ top_grt_7,top,global route,-14.6,,-25.1,0,,,
 top_route_2,top,detailed route and final report (base),-16.7,-1651.8,,0,0,,
 top_eco_2,top,routed ECO (eco variant; sign-off at f0a0634),-19.3,-57.0,-14.2,0,0,4830,33626
 top_eco_3,top,routed ECO third attempt (eco variant; sign-off at 9f6b6c3),-19.6,-211.1,7.2,0,0,4840,33719
+top_eco_fix_1,top,second routed repair with a new global route of the whole top (dropped; flow session),-14.1,,-11.1,,,,
+top_eco_fix,top,second routed repair (eco_fix variant; flow of d31e2ce; flow session at SS/TT/FF),-14.1,-544.3,4.9,,0,,
+top_eco_swap,top,threshold-voltage swaps (eco_swap variant; sign-off build/signoff_runs/top4),-13.5,-345.8,4.9,0,0,4840,33708

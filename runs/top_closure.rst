@@ -7,7 +7,9 @@ fixes into the flow's own stages, finds the causes of the three open
 classes (slack, slew, port-register clocks) and fixes them there. It was
 built from the floorplan with ``make top-final TOP_TILE_VIEWS=placed``
 (8 threads up to the global route, 12 for detailed routing), then
-``make top-eco`` and ``make top-views``, from the commits named below.
+``make top-eco`` and ``make top-views``, and for the fourth attempt
+``make top-eco-fix`` and ``make top-eco-swap`` (12 threads), from the
+commits named below.
 
 Causes and fixes
 ----------------
@@ -216,43 +218,202 @@ Flat timing on the same databases: setup -6.33 ps and hold -0.77 ps at SS,
 hold -1.87 ps at FF; shift met. The other own checks pass (scan shift,
 four-state reset, filter-port skew 42.3 ps at SS, Vt share 5.14%).
 
+Fourth attempt: a second repair judged as routed
+------------------------------------------------
+
+The third attempt's eco database was read again in OpenROAD sessions with
+its own extraction at SS, TT and FF and the flow's constraints (trial
+scripts, not committed; their figures are the flow's, which read setup
+-20.2 ps where sign-off read -19.6 ps), and the setup, slew and clock-slew
+misses were traced to four causes:
+
+- **Hold buffers on the enable tree.** The first ECO's hold repair, which
+  saw placement estimates for the nets it made, put BUFx2 hold buffers
+  (``hold24517``, ``hold24611``, ``hold24592`` and others, 30 to 37 ps at
+  SS) between the ``tex_ready`` tree and the output register's muxes. As
+  routed, those endpoints hold by 20 to 40 ps at every corner without them.
+- **A long wire.** The ECO's setup repair cloned a buffer of the ``tex_ready``
+  tree (``clone14293``, at x = 327 um) and left ``pix_credit``'s AND2
+  (x = 197 um) on it: 65 ps of wire and 45 ps in the AND2 from the slew at
+  its input, against 20 ps missing.
+- **The ECO's global route.** The first ECO's incremental global route ran
+  without the flow's settings (flow/top/fastroute.tcl: layer adjustments,
+  M8 at no capacity and the north channel closure). 22 nets made or changed
+  by the ECO have over 20 um of M3 or M5 guide in the closed strips at the
+  north tiles' edges, and the nets of the 5 slew pins run about 105 um on
+  M3 there (``net351``: M3 at x = 170.757 um, inside tile 2's outline but
+  outside its obstruction, read from the DEF). Sizing the drivers
+  does not help: on ``net351`` the load's slew goes from 395 ps (BUFx2 SLVT)
+  to 304 ps (BUFx24 SLVT), the wire's share alone near 300 ps.
+- **A spread clock leaf.** ``clknet_leaf_30_clk_regs`` drives two register
+  pairs 43 and 45 um either side of its BUFx12; its slew at TT is 73.6 ps,
+  68.2 ps with a BUFx24 SLVT: the wire's, not the driver's.
+
+Swap trial
+~~~~~~~~~~
+
+A swap-only trial on the third attempt's database (LVT cells of each
+failing path tried in SLVT from the endpoint back, kept where the endpoint
+gains and hold through the cell keeps 3 ps at every corner) kept 86 swaps,
+mostly the output register's OA211/AOI21 muxes and the hold buffers, and
+took setup from -20.2 to -15.5 ps at SS in the same session, hold unchanged
+(+7.0 ps at FF). 12 endpoints stayed between -5.0 and -0.2 ps with no LVT
+cell left on their paths, and ``pix_credit`` at -15.5 ps on its wire.
+In that trial the timer's running worst slack read -746 ps and, with
+``replace_cell``, -1,310.9 ps after swaps that were undone, where the worst
+path read -15.5 ps: the stage's end check (FLW-0931) stopped it, and the
+swap stage now reads its worst slack from the worst path of each group.
+
+Second repair, first version (full global route)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first version of ``flow/top/eco_fix.tcl`` routed the whole top again
+globally with the flow's settings, so that the strip nets would follow the
+closure, and gave the place9841 branch of the ``tex_ready`` tree a buffer
+for its 24 far loads (wire delay over 30 ps). As routed (flow extraction,
+session at SS, TT, FF):
+
+- setup -14.1 ps at SS: the branch buffer went in front of ``clone24178``,
+  itself one of the far loads, and added a stage (30.5 ps) where the wire
+  stayed 19 ps;
+- hold -11.1 ps at SS on L1 return registers (``l1_ret_data[52]``), whose
+  clock leaves the new global route had routed differently;
+- 18 slew misses: the L1 nets' new global routes no longer matched the
+  buffers that the flow had sized on its own global route.
+
+It was dropped. Trials before it, without detailed routing, had shown that
+an incremental global route leaves the strip nets where they are (22 nets,
+before and after), that legalising with every unchanged cell locked left the
+resized buffers overlapping (DPL-0005, 7 overlaps), and that splitting a
+leaf whose registers include clock gates (``clknet_leaf_0_clk``, which
+sign-off does not count) moved hold by up to 30 ps on placement estimates;
+clock gates are now left out of the split.
+
+Second repair and swaps as built
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stages as committed at ``d31e2ce``:
+
+- ``make top-eco-fix`` (``flow/top/eco_fix.tcl``, variant ``eco_fix``)
+  reads the eco variant and its extraction at SS, TT and FF and decides
+  everything before it changes anything: 8 buffers on paths within 5 ps of
+  setup sized up where their endpoint gains 1 ps or more, 13 hold buffers
+  taken out where every hold path through them keeps 8 ps at each corner
+  without their delay, one buffer halfway along ``pix_credit``'s 130 um
+  wire (wire delay over 45 ps), and ``clknet_leaf_30_clk_regs`` split: its
+  two registers farther from the driver (45 um west) go to a copy of the
+  driver halfway to them, their launch paths holding by 34.6 ps or more.
+  Then every signal wire is removed, the changed nets are globally routed
+  again with the flow's settings and the others keep their guides, as in
+  the first ECO, and detailed routing ran to no violation (14337, 2211,
+  1648, 157, 32, 3, 3, 0). The 22 strip nets kept their guides: taking
+  their sinks off and putting them back did not make the incremental global
+  route reroute them.
+- ``make top-eco-swap`` (``flow/top/eco_swap.tcl``, variant ``eco_swap``,
+  the new hand-off) swaps LVT cells on paths within 3 ps of setup to SLVT
+  and, the other way, SLVT cells on paths within 3 ps of hold to LVT, each
+  kept only where its endpoint gains and the other check through the cell
+  keeps its margin; no wire changes. It kept 60 SLVT swaps and needed no
+  LVT one: setup -14.1 to -13.7 ps and TNS -544.3 to -358.6 ps at SS, hold
+  +4.9 ps at FF unchanged (the flow's constraints read afresh).
+
+The buffer sizing cost what it gained elsewhere: ``place9841`` (BUFx10 to
+BUFx12f) and ``clone23892`` (BUFx4 to BUFx24) load ``_21370_`` and
+``place9864``, which feed every other branch of the ``tex_ready`` tree, and
+the rule compared only the worst path through the buffer's driver, which was
+the endpoint being mended. As routed, ``_21370_`` is 3.1 ps and
+``place9864`` 4.7 ps later than in the third attempt relative to the
+budget's reference, and ``tex_data[459]`` arrives 10.9 ps later
+(-4.0 to -13.5 ps); ``tex_data[194]`` went from -2.5 to -14.1 ps. The rule
+should weigh every endpoint behind the driver (its total negative slack,
+not its worst path).
+
+Sign-off of the fourth attempt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/cancale_tex.toml -j 12 --record`` on the eco_swap
+variant (``build/signoff_runs/top4``)::
+
+    SIGNOFF FAIL cancale_tex (not signed off): 26 passed; failed: clocks; open: slack, electrical
+
+- **clocks** failed only because nothing failed under its pending row
+  (``nothing fails under the pending row cancale_tex:clocks: remove the
+  row``): the split leaf's clock-pin slew is within 60 ps at TT and the
+  port registers within their window. The row was removed.
+- **slack.** Setup -13.5 ps at SS on 81 of 17,110 endpoints, all behind
+  ``tex_ready``, TNS -345.8 ps, worst ``tex_data[459]``; hold met at every
+  corner in both modes (+4.9 ps).
+- **electrical.** 6 pins over 320 ps at SS, 4 at TT, 3 at FF, worst
+  ``wire23888/A`` 414.4 ps: the strip nets.
+
+The whole run was repeated with the row removed (``signoff run
+signoff/cancale_tex.toml -j 10 --record``, ``build/signoff_runs/top4c``,
+figures recorded in runs/signoff.csv), with the same figures::
+
+    SIGNOFF OPEN cancale_tex (not signed off): 27 passed; open: slack, electrical
+
+The project's own checks on the same databases: scan shift (19 chains),
+four-state reset on the routed netlists, filter-port skew (47.8 ps at SS)
+and Vt share (5.32% SLVT) pass. Flat timing, with the tiles' netlists in
+place of their views, meets setup (+1.73 ps at SS on ``tex_data[459]``,
+where sign-off reads -13.5 ps: the two take the input budget's reference
+arrival from different clock networks) and misses hold by 1.53 ps at SS on
+L1 return inputs and 1.36 ps at FF on span inputs, whose budgets have no
+minimum delay.
+
 Results
 -------
 
-====================  ===============  ===============  ===============  ===============
-figure at SS          previous build   closure, flow    closure,         third attempt,
-                      (sign-off)       (routed, base)   sign-off (eco)   sign-off (eco)
-====================  ===============  ===============  ===============  ===============
-setup WNS             -15.3 ps         -13.2 ps         -19.3 ps         -19.6 ps
-hold WNS (worst       -6.7 ps (SS)     -15.7 ps         -14.2 ps (FF)    +7.2 ps (FF)
+====================  =============  =============  =============  =============  =============
+figure at SS          previous       closure,       closure,       third          fourth
+                      build          flow (routed,  sign-off       attempt,       attempt,
+                      (sign-off)     base)          (eco)          sign-off       sign-off
+                                                                   (eco)          (eco_swap)
+====================  =============  =============  =============  =============  =============
+setup WNS             -15.3 ps       -13.2 ps       -19.3 ps       -19.6 ps       -13.5 ps
+setup endpoints,      105            -              13             51, -211 ps    81, -345.8 ps
+TNS
+hold WNS (worst       -6.7 ps (SS)   -15.7 ps       -14.2 ps (FF)  +7.2 ps (FF)   +4.9 ps (FF)
 corner)
-slew pins over        29               17               6                5
-port registers over   6 (50.3 ps)      -                22 (47.7 ps)     0 (38.8 ps)
-clock-pin slew, TT    53.0 ps          -                73.8 ps          73.7 ps
-L1 channel nets       342              0                0                0
-SLVT share            3.13%            -                5.06%            5.14%
-IR drop (VSS)         1.90%            -                1.89%            1.89%
-power at TT           159.4 mW         -                159.9 mW         159.9 mW
-DRC                   0                -                0                0
-====================  ===============  ===============  ===============  ===============
+slew pins over        29             17             6              5              6
+port registers over   6 (50.3 ps)    -              22 (47.7 ps)   0 (38.8 ps)    0 (39.0 ps)
+clock-pin slew, TT    53.0 ps        -              73.8 ps        73.7 ps        40.9 ps
+L1 strip nets         342 (centred   0 (centred     -              22             22
+                      count)         count)
+SLVT share            3.13%          -              5.06%          5.14%          5.32%
+IR drop (VSS)         1.90%          -              1.89%          1.89%          1.89%
+power at TT           159.4 mW       -              159.9 mW       159.9 mW       159.9 mW
+DRC                   0              -              0              0              0
+====================  =============  =============  =============  =============  =============
 
 The second column reads the routed base with the flow's constraints in the
-ECO session (``as routed``). Three attempts have now reached sign-off with
-the top's slack, clocks and electrical open (the first build, the closure
-build and its third ECO); these classes stay in signoff/pending with the
-third attempt's figures, and its eco variant is the hand-off.
+ECO session (``as routed``). The L1 strip nets are counted by guide length
+(over 20 um of M3 or M5 guide inside a north channel or 3 um into a tile);
+the earlier count (``channel nets``) took only guides centred in a channel
+and read none for the eco variant, which holds 22 by this count. Four
+attempts have now reached sign-off with the top's slack and electrical
+classes open (the first build, the closure build, its third ECO and the
+fourth attempt); the clocks class closed in the fourth. Slack and
+electrical stay in signoff/pending with the fourth attempt's figures, and
+its eco_swap variant is the hand-off: the worst setup and the clock-pin
+slew are better, the setup endpoints and one slew pin more.
 
 Next
 ----
 
-- Setup behind ``tex_ready``: the ECO's leaf delays are judged on
-  placement estimates for the nets they make; judging them after the
-  reroute (a second, swap-only round with the extracted parasitics) or
-  building the offsets into the tree stage would close the last 20 ps.
-- The clock-pin slew comes from one leaf of the register tree,
-  ``clknet_leaf_30_clk_regs``, whose BUFx12 drives 5 registers spread over
-  88 um in x (read from the eco database); the tree builder clustered them
-  across the receive buffers. A leaf length limit at the tree, or a buffer
-  that splits such a leaf in the ECO, is the fix.
-- The 5 slew pins are on L1 return inputs where they reach the spine;
-  the ECO's repair sees their new nets through placement estimates.
+- Setup behind ``tex_ready``: the second repair's sizing rule must weigh
+  every endpoint behind a buffer's driver, not its worst path. In the swap
+  trial on the third attempt, with no buffer sized, the endpoints of the
+  other branches read -4.0 ps to +3 ps; sizing ``place9841`` and
+  ``clone23892`` moved them about 10 ps later. In the flow itself, the enable tree of the
+  output register wants to be built by design before the clock tree
+  (issue item 1), so that no ECO has to mend it.
+- Slew: the first ECO's incremental global route must read
+  ``flow/top/fastroute.tcl`` (layer adjustments and the channel closure)
+  before it starts, or the strip nets come back; in the second repair,
+  neither an incremental route after taking their sinks off and back nor a
+  new global route of the whole top (which moved hold and slew elsewhere)
+  served. Routing those 22 nets alone again, with their old guides removed,
+  is the next step.
+- Hold at FF is +4.9 ps on a scan link of the output register
+  (``tex_data[240]`` to ``tex_data[241]``), within the margins.

@@ -12,7 +12,7 @@ two-level hard macro: eight identical tiles (`cancale_tile`, one 128 x 64
 
 ![routed top, 353.5 x 271.9 um, eight tiles around the spine](runs/top_routed.png)
 
-The picture is the top's hand-off GDS (eco variant), drawn by
+The picture is the top's hand-off GDS (eco_swap variant), drawn by
 `flow/top/final_picture.py` (`make top-final-picture`): the top cell's own
 routing, M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7 teal, with the
 tiles as outlines. The thick teal columns over the tiles are the M7 supply
@@ -21,19 +21,19 @@ on their way down to the spine. The tile's own picture is
 `runs/tile_routed.png`.
 
 The tile is signed off (`SIGNOFF PASS`). The top is routed, repaired and run
-through the whole sign-off, which it does not pass (`SIGNOFF OPEN`: setup,
-signal slew and clock-pin slew are open, every other check passes or does
-not apply), so the top is not signed off. The state is given below.
+through the whole sign-off, which it does not pass (`SIGNOFF OPEN`: setup
+and signal slew are open, every other check passes or does not apply), so
+the top is not signed off. The state is given below.
 
 ## Targets and results
 
 Each figure names the run that made it. Tile sign-off figures are from
 `signoff run signoff/cancale_tile.toml -j 8 --record` on the tile's ECO
 variant at commit `58dc196`. Top figures are from the whole `signoff run
-signoff/cancale_tex.toml -j 10 --record` on the top's eco variant of the
-closure build's third attempt, whose databases the flow of commit
-`9f6b6c3` builds (logs in `build/signoff_runs/top3`), and from the project's
-own checks on the same databases. Both runs are recorded in `runs/signoff.csv`. Earlier top figures
+signoff/cancale_tex.toml -j 10 --record` on the top's eco_swap variant, the
+closure build's fourth attempt, whose databases the flow of commit
+`d31e2ce` builds (logs in `build/signoff_runs/top4c`), and from the
+project's own checks on the same databases. Both runs are recorded in `runs/signoff.csv`. Earlier top figures
 come from the runs' records in `runs/`.
 
 | target | specification | measured | run |
@@ -57,18 +57,18 @@ come from the runs' records in `runs/`.
 | SLVT share, tile | at most 32% of cells | 0.95% (311 of 32,726) | `scripts/vt_share.py` on the tile ECO netlist |
 | scan shift, tile | every chain shifts | 2 chains of 1,871 flops pass | `make own-scan-tile` |
 | four-state reset, tile | no control output unknown | pass on the routed netlist | `make own-reset-tile` |
-| top size | 30,000 cells ceiling | 19,457 synthesised (17,798 logic cells); 33,719 placed with taps and repair buffers | top sign-off |
+| top size | 30,000 cells ceiling | 19,457 synthesised (17,798 logic cells); 33,708 placed with taps and repair buffers | top sign-off; `make own-vt-share` |
 | die outline | 1.3 : 1 | 353.457 x 271.890 um die, core (1.080, 1.080) to (352.377, 270.810) um | runs/top_real_tile_placement.rst |
-| top clock tree | tiles balanced with the top | tile pins 267.9 to 268.6 ps, registers 537.8 ps mean, tile insertion 264.3 ps (SS, after the tree, late arrivals); 507.0 ps mean arrival at sign-off | runs/top_closure.rst; top sign-off |
-| top port registers | within 5% of the period of the mean arrival | 38.8 ps at SS (limit 46.9 ps) | top sign-off |
-| filter-port register skew | at most 80 ps | 42.3 ps at SS, 35.7 ps at TT, 34.0 ps at FF | `make own-port-skew` |
-| top setup and hold | met in both modes at SS, TT, FF | **miss**: setup -19.6 ps (func, SS, 51 endpoints behind `tex_ready`, TNS -211 ps); hold met (+14.3 ps at SS, +11.5 ps at TT, +7.2 ps at FF) | top sign-off |
-| top slew | 320 ps signals, 60 ps clock pins at TT | **miss**: 5 signal pins at each corner, worst 415.3 ps at SS (29 in the first build, 268 before its ECO); 4 clock pins at TT, worst 73.7 ps | top sign-off |
-| flat timing across both levels | met | **miss**: setup -6.33 ps and hold -0.77 ps at SS in func, hold -1.87 ps at FF; shift met | `make own-flat-timing` |
+| top clock tree | tiles balanced with the top | tile pins 267.9 to 268.6 ps, registers 537.8 ps mean, tile insertion 264.3 ps (SS, after the tree, late arrivals); 506.9 ps mean arrival at sign-off | runs/top_closure.rst; top sign-off |
+| top port registers | within 5% of the period of the mean arrival | 39.0 ps at SS (limit 46.9 ps) | top sign-off |
+| filter-port register skew | at most 80 ps | 47.8 ps at SS, 39.4 ps at TT, 35.6 ps at FF | `make own-port-skew` |
+| top setup and hold | met in both modes at SS, TT, FF | **miss**: setup -13.5 ps (func, SS, 81 endpoints behind `tex_ready`, TNS -345.8 ps); hold met (+12.8 ps at SS, +9.9 ps at TT, +4.9 ps at FF) | top sign-off |
+| top slew | 320 ps signals, 60 ps clock pins at TT | **miss**: 6 signal pins at SS, 4 at TT, 3 at FF, worst 414.4 ps at SS (29 in the first build, 268 before its ECO); clock pins met, worst 40.9 ps at TT | top sign-off |
+| flat timing across both levels | met | **miss**: hold -1.53 ps at SS and -1.36 ps at FF in func on input paths; setup met (+1.73 ps at SS); shift met | `make own-flat-timing` |
 | top DRC, LVS, routing | clean | 0 DRC in the 202 of 1,008 windows that the deck ran on, LVS pass, 0 router violations | top sign-off |
-| static IR drop, top | at most 2% | 1.89% (VSS, 13.2 mV), 1.65% (VDD, 11.5 mV), at 159.9 mW | top sign-off |
+| static IR drop, top | at most 2% | 1.89% (VSS, 13.3 mV), 1.65% (VDD, 11.5 mV), at 159.9 mW | top sign-off |
 | top power | - | 159.9 mW at TT on `test=workload`, 142.1 mW of it in the tiles | top sign-off |
-| SLVT share, top | at most 32% of cells | 5.14% (1,734 of 33,719) | `make own-vt-share` |
+| SLVT share, top | at most 32% of cells | 5.32% (1,792 of 33,708) | `make own-vt-share` |
 | scan shift, top | every chain shifts | 19 chains pass: 16 of 1,871 flops through the tiles, 2,538 and 2,539 on clk, 668 on pclk | `make own-scan-top` |
 | four-state reset, top | no control output unknown | pass on the routed netlists of both levels | `make own-reset-top` |
 
@@ -121,10 +121,13 @@ The whole sign-off runs outside CI:
     make signoff
 
 It builds the tile to its routed, ECO-repaired database and views
-(`make tile-views`), the top to GDS and its routed ECO (`make top-eco`),
-whose eco variant is the top's hand-off, with its views
-(`make top-views TOP_TILE_VIEWS=placed`), runs `signoff run` on both levels
-(the top's reads the eco variant), and then the
+(`make tile-views`), the top to GDS and through its three routed repair
+stages (`make top-eco`, `make top-eco-fix`, `make top-eco-swap`: the first
+ECO, the second repair judged on the first's extraction, and
+threshold-voltage swaps that change no wire), whose eco_swap variant is the
+top's hand-off, with its views (`make top-views TOP_TILE_VIEWS=placed`),
+runs `signoff run` on both levels (the top's reads the eco_swap variant),
+and then the
 project's own checks, each also a target of its own: `own-scan-tile`,
 `own-scan-top`, `own-reset-tile`, `own-reset-top`, `own-flat-timing`,
 `own-port-skew`, `own-loop-report` and `own-vt-share` (doc/own_checks.rst).
@@ -160,7 +163,9 @@ flow of commit `9f6b6c3`. The top is **not signed off**. Its setup
 slew (4 pins at TT) stay open after three attempts and are listed in
 `signoff/pending`. Under the release bars the tile gives `SIGNOFF PASS`
 (29 checks), and the top `SIGNOFF FAIL` on exactly those three checks, with
-27 passing, DRC and LVS among them.
+27 passing, DRC and LVS among them. The hand-off has moved on since: the
+fourth attempt (flow of `d31e2ce`) closes the clock-pin slew and is not
+released.
 
 ## State
 
@@ -186,29 +191,40 @@ buffered after stitching, the output register's leaves balanced after the
 tree, the reset gate of `tex_valid` by its pin, setup, hold and slew
 margins, and, in the routed ECO, SLVT flops for the output register and
 per-leaf clock delays for the registers behind `tex_ready` and the early
-input-port registers. Its third ECO attempt (flow of `9f6b6c3`) gives
-`SIGNOFF OPEN`: 26 checks pass, DRC, LVS, IR drop, power, the bench and
-goals among them, hold is met at every corner and the port registers are
-within their window; antenna does not apply (the kit has no antenna rules).
-Its eco variant is the top's hand-off.
+input-port registers. Its fourth attempt adds two stages judged on the
+routed ECO's own extraction at SS, TT and FF: a second repair
+(`flow/top/eco_fix.tcl`: buffers sized up and unneeded hold buffers taken
+out on paths short of setup, a buffer on `pix_credit`'s 130 um wire, the
+one spread register-tree leaf split) and threshold-voltage swaps
+(`flow/top/eco_swap.tcl`). It gives `SIGNOFF OPEN`: 27 checks pass,
+DRC, LVS, IR drop, power, the bench, clocks (clock-pin slew 40.9 ps at TT,
+from 73.7) and goals among them, hold is met at every corner; antenna does
+not apply (the kit has no antenna rules). Its eco_swap variant is the top's
+hand-off.
 
 Open, each in `signoff/pending`:
 
-- the top's setup: -19.6 ps at SS on 51 endpoints behind `tex_ready`
-  (`pix_credit` and output-register inputs). Sign-off counts input budgets
-  from the late arrival of the register nearest the mean and captures on
-  the early one, so 5% of derate each way takes about 50 ps from that
-  window at SS (doc/plan.rst). The ECO judges its clock delays on placement
-  estimates for the nets it makes, and they came out slower as routed;
-- the top's slew: 5 signal pins over 320 ps at each corner (worst 415.3 ps
-  at SS, on L1 return inputs in the spine), and 4 clock pins over 60 ps at
-  TT (73.7 ps) on one register-tree leaf spread over 88 um;
-- flat timing across both levels, which finds the same setup paths and
-  hold misses under 2 ps;
-- so the top is not signed off. Three attempts have reached sign-off with
-  these classes open (the first build, the closure build and its third
-  ECO), so they stay listed with their best figures, and release 1.0 went
-  ahead from this hand-off (see Release);
+- the top's setup: -13.5 ps at SS on 81 endpoints behind `tex_ready`
+  (TNS -345.8 ps; -19.6 ps on 51 in the third attempt). Sign-off counts
+  input budgets from the late arrival of the register nearest the mean and
+  captures on the early one, so 5% of derate each way takes about 50 ps
+  from that window at SS (doc/plan.rst). The second repair's buffer sizing
+  slowed the other branches of the shared `tex_ready` tree by about 10 ps,
+  because its rule weighed only the worst path through each buffer's
+  driver;
+- the top's signal slew: 6 pins over 320 ps at SS (worst 414.4 ps), on L1
+  return nets that the first ECO's incremental global route, run without
+  the flow's channel closure, sent about 105 um down M3 in the closed
+  strips at the north tiles' edges; the second repair's incremental route
+  did not move them;
+- flat timing across both levels: setup met (+1.73 ps at SS), hold
+  misses under 2 ps on L1 return and span inputs (-1.53 ps at SS, -1.36 ps
+  at FF), whose input budgets have no minimum delay;
+- so the top is not signed off. Four attempts have reached sign-off with
+  the slack and electrical classes open (the first build, the closure
+  build, its third ECO and the fourth attempt), so they stay listed with
+  their best figures; release 1.0 went ahead from the third attempt (see
+  Release);
 - one clean `make signoff` of both levels from an empty build folder has
   not been run in one go; the tile's figures come from its run at
   `58dc196` and the top's from the closure build;
@@ -219,7 +235,8 @@ Open, each in `signoff/pending`:
 - the top's chains are not reordered by clock leaf, so their scan links
   carry hold buffers (runs/top_clock_tree.rst);
 - doc/integration.rst gives the figures of the closure build's second ECO
-  (flow of `f0a0634`); the hand-off's own figures are those above;
+  (flow of `f0a0634`); the hand-off's own figures are those above (`make
+  handoff` was run on the eco_swap variant);
 - the flow's own abstracts (`make top-views`, `make tile-views`) stop their
   obstructions at the extent of the block's shapes, so their outer edges
   are open by about a micron; `make handoff` widens them to the die. The
