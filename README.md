@@ -112,8 +112,8 @@ floorplan, scan insertion and global placement with the flow's own
 placed-design checks (endpoints, constraints, macros, supplies; cell legality
 is left to the full build) and the floorplan check, and runs `signoff
 --early` on the globally placed tile and on the top's synthesised netlist.
-The groups run side by side (`CI_JOBS`, 6). On this machine `make ci` took
-8.6 minutes on a clean clone of commit `96028e2` with an empty HOME and the
+The groups run side by side (`CI_JOBS`, 6). On this machine `.ci/run` (which calls `make ci`) took
+8.4 minutes on a clean clone of commit `2c71672` with an empty HOME and the
 default settings.
 
 The whole sign-off runs outside CI:
