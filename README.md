@@ -186,7 +186,8 @@ placement.
 The top's closure build (runs/top_closure.rst) carries the first build's
 ECO fixes into the flow: the spine's via stacks cut to 8 rows at the
 floorplan with a width check, the L1 pins over the north tiles and M3 and
-M5 closed in the north channels (342 channel nets to none), the scan ports
+M5 closed in the north channels (342 channel nets to none in the flow's
+global route), the scan ports
 buffered after stitching, the output register's leaves balanced after the
 tree, the reset gate of `tex_valid` by its pin, setup, hold and slew
 margins, and, in the routed ECO, SLVT flops for the output register and
@@ -241,7 +242,9 @@ Open, each in `signoff/pending`:
   obstructions at the extent of the block's shapes, so their outer edges
   are open by about a micron; `make handoff` widens them to the die. The
   strips hold no shape of the block, and the top's DRC on the merged layout
-  found no violation, but the top's own router was given them as free;
+  found no violation, but the top's own router was given them as free: the
+  nets of the open slew pins run on M3 in such a strip (at x = 170.757 um,
+  where tile 2's obstruction ends at 170.675 um);
 - the flow's views are written from constraints with a driving cell on the
   inputs, which write_timing_model counts into every arc; `make handoff`
   writes the hand-off models without it.
