@@ -405,7 +405,11 @@ Next
   every endpoint behind a buffer's driver, not its worst path. In the swap
   trial on the third attempt, with no buffer sized, the endpoints of the
   other branches read -4.0 ps to +3 ps; sizing ``place9841`` and
-  ``clone23892`` moved them about 10 ps later. In the flow itself, the enable tree of the
+  ``clone23892`` moved them about 10 ps later. A trial of the stage without
+  detailed routing, with a rule that lets no other load of the driver lose
+  more than 0.2 ps below the margin, kept 3 of the 8 sizings (the largest,
+  ``clone23892``, to BUFx5 instead of BUFx24); it was not built through
+  routing in this session. In the flow itself, the enable tree of the
   output register wants to be built by design before the clock tree
   (issue item 1), so that no ECO has to mend it.
 - Slew: the first ECO's incremental global route must read
