@@ -411,7 +411,7 @@ Next
   ``clone23892``, to BUFx5 instead of BUFx24); it was not built through
   routing in this session. In the flow itself, the enable tree of the
   output register wants to be built by design before the clock tree
-  (issue item 1), so that no ECO has to mend it.
+  as a balanced buffer tree, so that no ECO has to mend it.
 - Slew: the first ECO's incremental global route must read
   ``flow/top/fastroute.tcl`` (layer adjustments and the channel closure)
   before it starts, or the strip nets come back; in the second repair,
