@@ -80,9 +80,12 @@ utl::info FLW 951 "[llength $paths] endpoints within $::env(ECO_FIX_SETUP_MARGIN
 
 # Buffers on those paths, worst endpoint first, are tried in the larger
 # sizes, SLVT, through the timer with the extracted parasitics; a size is
-# kept where the endpoint gains ECO_FIX_SIZE_GAIN ps or more, the worst setup
-# through the buffer's driver does not drop, and every hold path through the
-# buffer keeps ECO_FIX_HOLD_MARGIN. Hold buffers are left to the next step.
+# kept where the endpoint gains ECO_FIX_SIZE_GAIN ps or more, every other
+# load of the buffer's driver keeps its setup (within 0.2 ps) or the margin,
+# and every hold path through the buffer keeps ECO_FIX_HOLD_MARGIN. Hold
+# buffers are left to the next step. A first rule that compared only the
+# worst path through the driver let two sizings slow the shared tex_ready
+# tree's other branches by about 10 ps (runs/top_closure.rst).
 set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
 set sized {}
 set size_tried {}
@@ -100,9 +103,15 @@ foreach entry $paths {
     if { ![regexp {^(BUFx[0-9a-z]+)_ASAP7_75t_(L|SL)$} $master -> size] } continue
     set index [lsearch -exact $buffer_sizes $size]
     if { $index < 0 } continue
+    # the other loads of the buffer's driver, whose paths a larger input
+    # slows: none that misses the margin may lose more than 0.2 ps, and
+    # none may fall below the margin
     set input [get_pins -of_objects $cell -filter "direction==input"]
-    set upstream [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction==output"]
-    set upstream_slack [expr { $upstream eq "" ? 1e30 : [get_property $upstream slack_max] }]
+    set siblings {}
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction==input"] {
+      if { [get_full_name $load] eq [get_full_name $input] } continue
+      lappend siblings [list $load [get_property $load slack_max]]
+    }
     set best $master
     set best_slack [get_property $endpoint_pin slack_max]
     set start_slack $best_slack
@@ -110,9 +119,15 @@ foreach entry $paths {
       replace_cell $cell ${bigger}_ASAP7_75t_SL
       set gained [get_property $endpoint_pin slack_max]
       set hold [get_property $pin slack_min]
-      set through [expr { $upstream eq "" ? 1e30 : [get_property $upstream slack_max] }]
-      if { $gained >= $best_slack + $::env(ECO_FIX_SIZE_GAIN) && $hold >= $::env(ECO_FIX_HOLD_MARGIN) \
-        && $through >= min($upstream_slack, $gained) - 0.2 } {
+      set spared 1
+      foreach sibling $siblings {
+        lassign $sibling load before
+        if { [get_property $load slack_max] < min($before - 0.2, $::env(ECO_FIX_SETUP_MARGIN)) } {
+          set spared 0
+          break
+        }
+      }
+      if { $gained >= $best_slack + $::env(ECO_FIX_SIZE_GAIN) && $hold >= $::env(ECO_FIX_HOLD_MARGIN) && $spared } {
         set best ${bigger}_ASAP7_75t_SL
         set best_slack $gained
       }
@@ -125,6 +140,7 @@ foreach entry $paths {
   }
 }
 utl::info FLW 929 "[dict size $sized] buffers sized up"
+
 
 # hold buffers and long wires on those paths
 set hold_buffers {}
@@ -189,6 +205,257 @@ dict for {name inst} $hold_buffers {
     lappend removals $inst
   }
 }
+
+# Output register's clock: the registers behind tex_ready take their data
+# from an input whose budget counts from the register nearest the mean clock
+# arrival, at the late derate, while they capture at the early derate, with
+# no common path credited between the two; at the slow corner that costs
+# them about 50 ps over some 520 ps of tree. A clock leaf (register pins
+# only, no clock gate, a buffer driver) with a capture endpoint still within
+# ECO_FIX_SETUP_MARGIN of setup gets one delay buffer in front of its driver.
+# Its delay at the slow, typical and fast corners is taken from
+# ECO_FIX_SKEW_CELLS (cell:slow_low:slow_high:typical:fast, ps, the cell
+# driving a BUFx12_ASAP7_75t_L input at input slews of 10 to 40 ps, from the
+# library's tables), because a trial that put the buffer into the netlist to
+# time it dropped the extraction of the clock nets that it cut. A cell fits
+# where the leaf's worst capture setup gains at least ECO_FIX_SIZE_GAIN
+# (early derate on the low delay), every hold path into the leaf's registers
+# keeps ECO_FIX_SKEW_HOLD ps at each corner (late derate on the high delay;
+# a path that had less may lose nothing; a path through a hold buffer taken
+# out above counts without the buffer's delay), launch setup keeps
+# ECO_FIX_SETUP_MARGIN, and each register's mean latency stays within
+# ECO_FIX_SKEW_WINDOW ps of the mean at each
+# corner. The mean is the SDC's own, for the port budgets
+# (::clock_arrival::measure), read once: the few registers moved here shift
+# it by well under 1 ps.
+lassign [::clock_arrival::measure clk] - clock_pins clock_means
+set skew_leaves {}
+foreach path [find_timing_paths -path_delay max -scenes $slow -slack_max $::env(ECO_FIX_SETUP_MARGIN) \
+  -group_path_count 2000 -endpoint_path_count 1] {
+  set endpoint [get_property $path endpoint]
+  set cell [get_cells -quiet -of_objects $endpoint]
+  if { $cell eq "" } continue
+  set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+  if { $clock_pin eq "" } continue
+  set net [sta::sta_to_db_net [get_nets -of_objects $clock_pin]]
+  if { $net eq "NULL" || [dict exists $skew_leaves [$net getName]] } continue
+  dict set skew_leaves [$net getName] [get_property $path slack]
+}
+# the clock leaf (net name) of a cell's clock pin, or "" for a port
+proc clock_leaf { cell } {
+  if { $cell eq "" } { return "" }
+  set pin [get_pins -quiet [get_full_name $cell]/CLK]
+  if { $pin eq "" } { return "" }
+  return [get_full_name [get_nets -of_objects $pin]]
+}
+# First the paths: for each leaf, its capture setup paths, the hold paths
+# into it at each corner and its launch setup, each with the leaf of its
+# startpoint, so that a path between two delayed leaves is weighed with both
+# delays.
+set removed_names {}
+foreach inst $removals {
+  dict set removed_names [$inst getName] 1
+}
+set skew_data {}
+foreach {name slack} [lsort -stride 2 -index 1 -real -increasing $skew_leaves] {
+  set net [$block findNet $name]
+  set driver ""
+  set sinks {}
+  set gated 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    } elseif { [string match ICG* [[[$iterm getInst] getMaster] getName]] } {
+      set gated 1
+    } elseif { [[[$iterm getInst] getMaster] isSequential] } {
+      lappend sinks $iterm
+    }
+  }
+  if { $driver eq "" || $gated || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+    utl::info FLW 957 "clock net $name: no buffer driver or a clock gate among its loads; no delay"
+    continue
+  }
+  set members {}
+  set data {}
+  set launch_setup 1e30
+  set offsets {}
+  foreach iterm $sinks {
+    set inst_name [[$iterm getInst] getName]
+    dict set members $inst_name 1
+    foreach pin [get_pins -quiet -of_objects [get_cells $inst_name]] {
+      if { [get_property $pin is_clock] } {
+        set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if { [dict exists $found clk] } {
+          dict for {corner time} [dict get $found clk] {
+            dict lappend offsets $corner [expr { ($time - [dict get $clock_means $corner]) * 1e12 }]
+          }
+        }
+        continue
+      }
+      set pin_slack [get_property $pin slack_max]
+      if { $pin_slack eq "INF" } continue
+      if { [get_property $pin direction] eq "input" } {
+        lappend data $pin
+      } elseif { [get_property $pin direction] eq "output" } {
+        set launch_setup [expr { min($launch_setup, $pin_slack) }]
+      }
+    }
+  }
+  # the input budgets count from the register nearest the mean: its leaf
+  # keeps its clock
+  set reference ""
+  foreach key [array names ::clock_arrival::chosen clk,*] {
+    set reference_cell [get_full_name [get_cells -of_objects $::clock_arrival::chosen($key)]]
+    if { [dict exists $members $reference_cell] } { set reference $reference_cell }
+  }
+  if { $reference ne "" } {
+    utl::info FLW 957 "clock net $name: drives $reference, the input budgets' reference register; no delay"
+    continue
+  }
+  set captures {}
+  foreach path [find_timing_paths -path_delay max -scenes $slow -to $data -group_path_count 1000 -endpoint_path_count 1] {
+    lappend captures [list [get_property $path slack] [clock_leaf [get_cells -quiet -of_objects [get_property $path startpoint]]]]
+  }
+  set holds {}
+  foreach scene $::env(CORNERS) {
+    dict set holds $scene {}
+    foreach path [find_timing_paths -path_delay min -scenes $scene -to $data -slack_max 80 \
+      -group_path_count 2000 -endpoint_path_count 10] {
+      # a hold buffer taken out above takes its delay off the path
+      set removed 0
+      if { [dict size $removed_names] > 0 } {
+        set in ""
+        foreach point [get_property $path points] {
+          set pin_name [get_full_name [get_property $point pin]]
+          lassign [split $pin_name /] buffer_name buffer_pin
+          if { ![dict exists $removed_names $buffer_name] } continue
+          if { $buffer_pin eq "A" } { set in [get_property $point arrival] }
+          if { $buffer_pin eq "Y" && $in ne "" } { set removed [expr { $removed + [get_property $point arrival] - $in }] }
+        }
+      }
+      dict lappend holds $scene [list [expr { [get_property $path slack] - $removed }] \
+        [clock_leaf [get_cells -quiet -of_objects [get_property $path startpoint]]]]
+    }
+  }
+  dict set skew_data $name [list $slack $members $offsets $launch_setup $captures $holds]
+}
+
+# Then the choice, again until it holds still: each leaf takes the cell of
+# least delay that brings its capture setup to ECO_FIX_SETUP_MARGIN, or else
+# the one that gains most, among those that fit, with the other leaves'
+# delays as last chosen. The first pass takes every leaf as delayed by the
+# cell of least delay, since the scan links between neighbouring leaves of
+# the output register would otherwise keep each other out. At the end, a
+# leaf that no longer fits with the others' final delays goes, until none
+# does.
+set cell_delays {}
+foreach entry $::env(ECO_FIX_SKEW_CELLS) {
+  lassign [split $entry :] master slow_low slow_high typical_delay fast_delay
+  dict set cell_delays $master [dict create low $slow_low [lindex $::env(CORNERS) 0] $slow_high \
+    [lindex $::env(CORNERS) 1] $typical_delay [lindex $::env(CORNERS) 2] $fast_delay]
+}
+proc leaf_delay { plan leaf key } {
+  if { $leaf eq "" || ![dict exists $plan $leaf] } { return 0 }
+  return [dict get $::cell_delays [dict get $plan $leaf] $key]
+}
+# {fit setup text} for a leaf with a cell, the others as in plan
+proc leaf_fit { name master plan } {
+  lassign [dict get $::skew_data $name] slack members offsets launch_setup captures holds
+  set delays [dict get $::cell_delays $master]
+  set slow [lindex $::env(CORNERS) 0]
+  set setup 1e30
+  foreach capture $captures {
+    lassign $capture s start
+    if { $start eq $name } continue
+    set setup [expr { min($setup, $s + 0.95 * [dict get $delays low] - 1.05 * [leaf_delay $plan $start $slow]) }]
+  }
+  set fit [expr { $setup >= $slack + $::env(ECO_FIX_SIZE_GAIN)
+    && $launch_setup - 1.05 * [dict get $delays $slow] >= min($launch_setup, $::env(ECO_FIX_SETUP_MARGIN)) }]
+  set hold_text {}
+  dict for {scene hold_paths} $holds {
+    set before 1e30
+    set left 1e30
+    foreach hold_path $hold_paths {
+      lassign $hold_path s start
+      set before [expr { min($before, $s) }]
+      if { $start eq $name } continue
+      set left [expr { min($left, $s - 1.05 * [dict get $delays $scene] + 0.95 * [leaf_delay $plan $start $scene]) }]
+    }
+    lappend hold_text [expr { $left < 1e29 ? [format %.1f $left] : "-" }]
+    if { $left < min($before, $::env(ECO_FIX_SKEW_HOLD)) } { set fit 0 }
+  }
+  set offset 0
+  dict for {corner values} $offsets {
+    foreach value $values {
+      set offset [expr { max($offset, abs($value + [dict get $delays $corner])) }]
+    }
+  }
+  if { $offset > $::env(ECO_FIX_SKEW_WINDOW) } { set fit 0 }
+  return [list $fit $setup [format " %s: setup %.1f, hold %s, offset %.1f%s;" $master $setup [join $hold_text /] \
+    $offset [expr { $fit ? "" : ", no fit" }]]]
+}
+set least ""
+dict for {master delays} $cell_delays {
+  if { $least eq "" || [dict get $delays $slow] < [dict get $cell_delays $least $slow] } { set least $master }
+}
+set plan {}
+dict for {name entry} $skew_data {
+  dict set plan $name $least
+}
+for { set pass 1 } { $pass <= 6 } { incr pass } {
+  set next {}
+  set notes {}
+  dict for {name entry} $skew_data {
+    set slack [lindex $entry 0]
+    set best ""
+    set best_setup $slack
+    set best_reaches 0
+    set text ""
+    dict for {master delays} $cell_delays {
+      lassign [leaf_fit $name $master $plan] fit setup cell_text
+      append text $cell_text
+      if { !$fit } continue
+      set reaches [expr { $setup >= $::env(ECO_FIX_SETUP_MARGIN) }]
+      if { $best eq "" || ($reaches && (!$best_reaches || [dict get $delays $slow] < [dict get $cell_delays $best $slow]))
+        || (!$reaches && !$best_reaches && $setup > $best_setup) } {
+        set best $master
+        set best_setup $setup
+        set best_reaches $reaches
+      }
+    }
+    if { $best ne "" } { dict set next $name $best }
+    dict set notes $name [format "setup %.1f, launch setup %.1f;%s" $slack [lindex $entry 3] $text]
+  }
+  set stable [expr { $next eq $plan }]
+  set plan $next
+  if { $stable } break
+}
+if { !$stable } {
+  utl::info FLW 976 "the clock leaf delays did not settle in 6 passes; the last choice is checked"
+}
+set pruned 1
+while { $pruned } {
+  set pruned 0
+  dict for {name master} $plan {
+    if { ![lindex [leaf_fit $name $master $plan] 0] } {
+      dict unset plan $name
+      dict append notes $name " dropped: no fit with the others' final delays;"
+      set pruned 1
+      break
+    }
+  }
+}
+utl::info FLW 977 "clock leaf delays chosen in $pass passes"
+set skew_plan {}
+dict for {name text} $notes {
+  if { ![dict exists $plan $name] } {
+    utl::info FLW 958 "clock net $name: no delay; $text"
+    continue
+  }
+  utl::info FLW 968 "clock net $name: [dict get $plan $name]; $text"
+  lappend skew_plan [list $name [dict get $plan $name]]
+}
+utl::info FLW 969 "[llength $skew_plan] clock leaves to be delayed"
 
 # Clock leaves whose register pins' slew at the typical corner is over the
 # bound: the driver and the sinks on its far side.
@@ -338,9 +605,33 @@ utl::info FLW 948 "wires of $destroyed nets removed; all are routed again"
 if { ![grt::have_routes] } {
   utl::error FLW 949 "the routed database keeps no global route guides"
 }
+# The nets in the closed strips are routed again from scratch: the
+# incremental global route reroutes a changed net only where its set of pin
+# positions differs at the end from the start (it keeps the guides of a net
+# whose sink was taken off and put back inside the incremental run, as a
+# trial showed). One sink of each is taken off before the run starts and put
+# back inside it, so its guides are cleared and it is routed with the
+# closure.
+set strip_sinks {}
+foreach name [dict keys $channel_nets] {
+  set net [$block findNet $name]
+  if { $net eq "NULL" } continue
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend strip_sinks [list $iterm $net]
+      $iterm disconnect
+      break
+    }
+  }
+}
 source $::env(FASTROUTE_TCL)
 grt::set_allow_congestion 1
 global_route -start_incremental
+foreach entry $strip_sinks {
+  lassign $entry iterm net
+  $iterm connect $net
+}
+utl::info FLW 956 "[llength $strip_sinks] nets in the closed strips to be routed again"
 
 # hold buffers out: the loads go to the buffer's input net
 foreach inst $removals {
@@ -427,22 +718,34 @@ foreach split $splits {
 }
 utl::info FLW 944 "$repeaters wire buffers, $copies clock driver copies"
 
-# The nets in the closed strips are taken off their sinks and put back, so
-# that the incremental global route sees them as changed.
-foreach name [dict keys $channel_nets] {
+# clock leaves: a delay buffer in front of the driver
+set delayed 0
+foreach entry $skew_plan {
+  lassign $entry name master
   set net [$block findNet $name]
-  if { $net eq "NULL" } continue
-  set sinks {}
+  set driver_inst ""
   foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] } {
-      lappend sinks $iterm
-    }
+    if { [$iterm isOutputSignal] } { set driver_inst [$iterm getInst] }
   }
-  foreach iterm $sinks {
-    $iterm disconnect
-    $iterm connect $net
+  set driver_input ""
+  foreach iterm [$driver_inst getITerms] {
+    if { [$iterm isInputSignal] } { set driver_input $iterm }
   }
+  set input_net [$driver_input getNet]
+  set buffer [odb::dbInst_create $block [$db findMaster $master] eco_fix_clock_delay_$delayed]
+  set buffer_net [odb::dbNet_create $block eco_fix_clock_delay_net_$delayed]
+  $buffer_net setSigType CLOCK
+  lassign [location $driver_inst] x y
+  $buffer setLocation $x $y
+  $buffer setOrient [$driver_inst getOrient]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input_net
+  $driver_input disconnect
+  $driver_input connect $buffer_net
+  [$buffer findITerm Y] connect $buffer_net
+  incr delayed
 }
+utl::info FLW 959 "$delayed clock leaf delay buffers"
 
 # Legalisation of the whole top: the new and resized cells take their places
 # and neighbours may shift (every wire is routed again anyway). With every

@@ -116,12 +116,15 @@ top-eco: top-final
 # Second repair on the routed top, judged on the first ECO's extraction at
 # the slow, typical and fast corners (flow/top/eco_fix.tcl): larger buffers
 # and no hold buffers that hold no longer needs on paths short of setup,
-# buffers on long wires, clock leaves over the clock slew split, and a new
-# global route of the whole top with the flow's settings, then a full
+# buffers on long wires, clock leaves over the clock slew split, a delay
+# buffer in front of the clock leaves of registers still short of setup
+# (within the port-register window), the nets in the closed strips routed
+# again, an incremental global route with the flow's settings, then a full
 # detailed route. Its result is the eco_fix variant.
 TOP_FIX_RESULTS := build/top/results/asap7/cancale_tex/eco_fix
 TOP_FIX_SETTINGS := ECO_FIX_SETUP_MARGIN=5 ECO_FIX_HOLD_MARGIN=8 ECO_FIX_SIZE_GAIN=1 ECO_FIX_WIRE_DELAY=45 \
-  ECO_FIX_REPEATER=BUFx6f_ASAP7_75t_SL ECO_FIX_CLOCK_SLEW=54 ECO_FIX_SPLIT_HOLD=25 ECO_FIX_CHANNEL_LENGTH=20
+  ECO_FIX_REPEATER=BUFx6f_ASAP7_75t_SL ECO_FIX_CLOCK_SLEW=54 ECO_FIX_SPLIT_HOLD=25 ECO_FIX_CHANNEL_LENGTH=20 \
+  ECO_FIX_SKEW_CELLS='BUFx2_ASAP7_75t_L:19.9:22.6:15.8:12.1 BUFx2_ASAP7_75t_SL:16.7:18.7:13.5:10.7' ECO_FIX_SKEW_HOLD=4 ECO_FIX_SKEW_WINDOW=42
 TOP_THREE_CORNERS = CORNERS='slow typical fast' TILE_LIB_TYPICAL=$(abspath $(TOP_TILE_DIR)/cancale_tile_typical.lib)
 top-eco-fix: top-eco
 	$(call staged,$(TOP_STAMPS)/eco_fix,flow/top/eco_fix.tcl flow/top/fastroute.tcl flow/top/detail_route_layers.tcl \
