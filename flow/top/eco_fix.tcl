@@ -211,7 +211,7 @@ dict for {name inst} $hold_buffers {
 # arrival, at the late derate, while they capture at the early derate, with
 # no common path credited between the two; at the slow corner that costs
 # them about 50 ps over some 520 ps of tree. A clock leaf (register pins
-# only, no clock gate, a buffer driver) with a capture endpoint still within
+# only, no clock gate or further clock buffer, a buffer driver) with a capture endpoint still within
 # ECO_FIX_SETUP_MARGIN of setup gets one delay buffer in front of its driver.
 # Its delay at the slow, typical and fast corners is taken from
 # ECO_FIX_SKEW_CELLS (cell:slow_low:slow_high:typical:fast, ps, the cell
@@ -265,14 +265,19 @@ foreach {name slack} [lsort -stride 2 -index 1 -real -increasing $skew_leaves] {
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } {
       set driver $iterm
-    } elseif { [string match ICG* [[[$iterm getInst] getMaster] getName]] } {
+    } elseif { [string match ICG* [[[$iterm getInst] getMaster] getName]]
+      || ![[[$iterm getInst] getMaster] isSequential] } {
+      # a clock gate or a buffer of a further leaf: its registers would move
+      # too, unweighed (a first build delayed three leaves that feed the
+      # first ECO's output-register clock buffers, and put 17 port registers
+      # 52.4 ps after the mean)
       set gated 1
-    } elseif { [[[$iterm getInst] getMaster] isSequential] } {
+    } else {
       lappend sinks $iterm
     }
   }
   if { $driver eq "" || $gated || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
-    utl::info FLW 957 "clock net $name: no buffer driver or a clock gate among its loads; no delay"
+    utl::info FLW 957 "clock net $name: no buffer driver, or a clock gate or buffer among its loads; no delay"
     continue
   }
   set members {}

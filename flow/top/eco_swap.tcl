@@ -9,7 +9,9 @@
 # the cell's outputs keeps ECO_SWAP_HOLD_MARGIN at every corner; otherwise it
 # is undone. Passes repeat while a pass keeps a swap. Then, the other way
 # round, SLVT cells on paths within ECO_SWAP_HOLD_MARGIN of hold go to LVT
-# where setup through them keeps ECO_SWAP_SETUP_MARGIN. The stage fails if the
+# where setup through them keeps ECO_SWAP_SETUP_MARGIN; before that, the second
+# repair's clock delay buffers go to LVT where their leaf still misses setup
+# (see below). The stage fails if the
 # worst hold or setup at any corner ends below the smaller of its margin and
 # its starting figure.
 # Swaps go through the timer (replace_cell).
@@ -107,9 +109,13 @@ for { set pass 1 } { $pass <= 8 } { incr pass } {
       set before [get_property $endpoint_pin slack_max]
       replace_cell $cell ${base}_ASAP7_75t_SL
       set after [get_property $endpoint_pin slack_max]
+      # hold through the cell's outputs, and at its own data inputs where the
+      # cell is a register, whose hold time moves with the swap
       set hold 1e30
-      foreach out [get_pins -of_objects $cell -filter "direction==output"] {
-        set hold [expr { min($hold, [get_property $out slack_min]) }]
+      foreach out [get_pins -of_objects $cell] {
+        if { [get_property $out is_clock] } continue
+        set early [get_property $out slack_min]
+        if { $early ne "INF" } { set hold [expr { min($hold, $early) }] }
       }
       if { $after < $before + 0.3 || $hold < $hold_margin } {
         replace_cell $cell $master
@@ -124,11 +130,92 @@ for { set pass 1 } { $pass <= 8 } { incr pass } {
   if { $kept_now == 0 } break
 }
 
+set slowed {}
+# Clock delay buffers: the second repair put an SLVT BUFx2 in front of some
+# output-register clock leaves, on a delay estimated from the library; as
+# routed, a buffer whose branch slewed slowly gained little, since the leaf
+# driver behind it, now driven sharply, got faster. Where a capture in such a
+# leaf still misses ECO_SWAP_SETUP_MARGIN at the slow corner, the buffer is
+# tried in LVT (the same outline and pins, so no wire changes), kept where
+# the leaf's worst capture setup gains, every hold path into the leaf's
+# registers keeps ECO_SWAP_HOLD_MARGIN (or loses nothing where it had less),
+# the worst hold of each corner keeps ECO_SWAP_HOLD_MARGIN (or loses nothing
+# where it had less), the leaf's launch setup keeps ECO_SWAP_SETUP_MARGIN,
+# and each of the leaf's
+# registers stays within ECO_SWAP_WINDOW ps of the mean clock arrival of the
+# SDC's port budgets at every corner (::clock_arrival, mean read once).
+lassign [::clock_arrival::measure clk] - - clock_means
+proc leaf_figures { leaf_net } {
+  set capture 1e30
+  set launch 1e30
+  set hold 1e30
+  set offset 0
+  foreach load [get_pins -of_objects $leaf_net -filter "direction==input"] {
+    set cell [get_cells -of_objects $load]
+    foreach pin [get_pins -of_objects $cell] {
+      if { [get_property $pin is_clock] } {
+        set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if { [dict exists $found clk] } {
+          dict for {corner time} [dict get $found clk] {
+            set offset [expr { max($offset, abs($time - [dict get $::clock_means $corner]) * 1e12) }]
+          }
+        }
+        continue
+      }
+      set setup [get_property $pin slack_max]
+      set early [get_property $pin slack_min]
+      if { [get_property $pin direction] eq "input" } {
+        if { $setup ne "INF" } { set capture [expr { min($capture, $setup) }] }
+        if { $early ne "INF" } { set hold [expr { min($hold, $early) }] }
+      } elseif { $setup ne "INF" } {
+        set launch [expr { min($launch, $setup) }]
+      }
+    }
+  }
+  return [list $capture $hold $launch $offset]
+}
+set delays_slowed 0
+foreach inst [$block getInsts] {
+  if { ![string match eco_fix_clock_delay_* [$inst getName]] } continue
+  set name [$inst getName]
+  set cell [get_cells $name]
+  set master [get_property $cell ref_name]
+  if { ![regexp {^(.*)_ASAP7_75t_SL$} $master -> base] } continue
+  set leaf_driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $name/Y]] \
+    -filter "direction==input"]]
+  set leaf_net [get_nets -of_objects [get_pins -of_objects $leaf_driver -filter "direction==output"]]
+  lassign [leaf_figures $leaf_net] capture hold launch offset
+  if { $capture >= $setup_margin } continue
+  set hold_before [worst min]
+  replace_cell $cell ${base}_ASAP7_75t_L
+  lassign [leaf_figures $leaf_net] capture_l hold_l launch_l offset_l
+  # the LVT input loads the branch, whose other leaves arrive later: the
+  # worst hold of each corner may not drop below the margin (a trial
+  # without this ended at +2.7 ps at the fast corner and the end check
+  # stopped it)
+  set hold_after [worst min]
+  set branch_hold 1
+  foreach scene $::env(CORNERS) {
+    if { [dict get $hold_after $scene] < min([dict get $hold_before $scene], $hold_margin) } { set branch_hold 0 }
+  }
+  set text [format "capture setup %.1f to %.1f, hold %.1f to %.1f, launch setup %.1f to %.1f, offset %.1f to %.1f ps" \
+    $capture $capture_l $hold $hold_l $launch $launch_l $offset $offset_l]
+  if { $capture_l < $capture + 0.3 || $hold_l < min($hold, $hold_margin) || $launch_l < min($launch, $setup_margin)
+    || $offset_l > $::env(ECO_SWAP_WINDOW) || !$branch_hold } {
+    replace_cell $cell $master
+    utl::info FLW 906 "$name kept in SLVT: $text"
+    continue
+  }
+  utl::info FLW 907 "$name to LVT: $text"
+  dict set slowed $name $base
+  incr delays_slowed
+}
+utl::info FLW 908 "$delays_slowed clock delay buffers to LVT"
+
 # Hold: for each endpoint within ECO_SWAP_HOLD_MARGIN of hold at any corner,
 # the SLVT cells of its worst hold path are tried in LVT from the endpoint
 # back, kept where the endpoint gains and every setup path through the cell
 # keeps ECO_SWAP_SETUP_MARGIN.
-set slowed {}
 for { set pass 1 } { $pass <= 4 } { incr pass } {
   set paths {}
   foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 2000 \
@@ -152,9 +239,15 @@ for { set pass 1 } { $pass <= 4 } { incr pass } {
       set before [get_property $endpoint_pin slack_min]
       replace_cell $cell ${base}_ASAP7_75t_L
       set after [get_property $endpoint_pin slack_min]
+      # setup through the cell's outputs, and at its own data inputs where
+      # the cell is a register, whose setup time moves with the swap (a
+      # trial took an output register to LVT for a scan link's hold and left
+      # its own data input 2.3 ps short of setup)
       set setup 1e30
-      foreach out [get_pins -of_objects $cell -filter "direction==output"] {
-        set setup [expr { min($setup, [get_property $out slack_max]) }]
+      foreach out [get_pins -of_objects $cell] {
+        if { [get_property $out is_clock] } continue
+        set late [get_property $out slack_max]
+        if { $late ne "INF" } { set setup [expr { min($setup, $late) }] }
       }
       if { $after < $before + 0.3 || $setup < $setup_margin } {
         replace_cell $cell $master

@@ -138,7 +138,7 @@ top-eco-fix: top-eco
 # extraction at three corners (flow/top/eco_swap.tcl). No wire changes. Its
 # result, the eco_swap variant, is the top's hand-off.
 TOP_SWAP_RESULTS := build/top/results/asap7/cancale_tex/eco_swap
-TOP_SWAP_SETTINGS := ECO_SWAP_SETUP_MARGIN=3 ECO_SWAP_HOLD_MARGIN=3
+TOP_SWAP_SETTINGS := ECO_SWAP_SETUP_MARGIN=3 ECO_SWAP_HOLD_MARGIN=3 ECO_SWAP_WINDOW=42
 top-eco-swap: top-eco-fix
 	$(call staged,$(TOP_STAMPS)/eco_swap,flow/top/eco_swap.tcl $(TOP_FINAL_INPUTS) $(TOP_TILE_GDS),$(TOP_STAMPS)/eco_fix,$(TOP_SETTINGS) $(TOP_SWAP_SETTINGS),\
 	  mkdir -p $(TOP_SWAP_RESULTS) && cp $(TOP_FIX_RESULTS)/5_route.sdc $(TOP_SWAP_RESULTS)/ && \
