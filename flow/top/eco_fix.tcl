@@ -265,15 +265,20 @@ foreach {name slack} [lsort -stride 2 -index 1 -real -increasing $skew_leaves] {
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } {
       set driver $iterm
-    } elseif { [string match ICG* [[[$iterm getInst] getMaster] getName]]
-      || ![[[$iterm getInst] getMaster] isSequential] } {
-      # a clock gate or a buffer of a further leaf: its registers would move
-      # too, unweighed (a first build delayed three leaves that feed the
-      # first ECO's output-register clock buffers, and put 17 port registers
-      # 52.4 ps after the mean)
-      set gated 1
-    } else {
+    } elseif { [[[$iterm getInst] getMaster] isSequential] && ![string match ICG* [[[$iterm getInst] getMaster] getName]] } {
       lappend sinks $iterm
+    } else {
+      # a clock gate, or a buffer that drives a further leaf: its registers
+      # would move too, unweighed (a first build delayed three leaves that
+      # feed the first ECO's output-register clock buffers, and put 17 port
+      # registers 52.4 ps after the mean). The tree's dummy loads, whose
+      # outputs drive nothing, do not count.
+      foreach other [[$iterm getInst] getITerms] {
+        if { [$other isOutputSignal] && [$other getNet] ne "NULL" && [llength [[$other getNet] getITerms]] > 1 } {
+          set gated 1
+        }
+      }
+      if { [string match ICG* [[[$iterm getInst] getMaster] getName]] } { set gated 1 }
     }
   }
   if { $driver eq "" || $gated || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
