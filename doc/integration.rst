@@ -341,11 +341,11 @@ Figures
 -------
 
 The figures below come from the closure build's second ECO (flow of commit
-``f0a0634``). The hand-off is its fourth attempt's eco_swap variant (flow
-of ``d31e2ce``), whose sign-off differs in these figures: setup -13.5 ps at
-SS on 81 endpoints, hold met at every corner (+4.9 ps at FF), port
-registers within 39.0 ps of the mean, 6 signal pins over the slew limit
-(worst 414.4 ps), clock-pin slew 40.9 ps at TT, and the same drop and power
+``f0a0634``). The hand-off is its fifth attempt's eco_swap variant (flow
+of ``d015e29``), whose sign-off differs in these figures: setup -3.0 ps at
+SS on 3 endpoints, hold met at every corner (+5.0 ps at FF), port
+registers within 38.6 ps of the mean, no signal pin over the slew limit
+(worst 308.5 ps), clock-pin slew 41.5 ps at TT, and the same drop and power
 (runs/top_closure.rst).
 
 The table below is the only place where measured figures stand. Its runs

@@ -510,9 +510,9 @@ Runs on the hand-off databases
 The results above come from the netlists that stood while the scripts were
 written. The runs below are on the hand-off databases: the tile's ECO
 variant (``build/tile/results/asap7/cancale_tile/eco``, commit ``58dc196``)
-and the top's eco_swap variant of the closure build's fourth attempt
+and the top's eco_swap variant of the closure build's fifth attempt
 (``build/top/results/asap7/cancale_tex/eco_swap``, built by the flow of
-commit ``d31e2ce``), each run by its ``make own-...`` target. The top's
+commit ``d015e29``), each run by its ``make own-...`` target. The top's
 rows (scan, reset, flat timing, port skew, Vt share) were run on that
 variant; the tile-only rows (``own-scan-tile``, ``own-reset-tile``,
 ``own-loop-report``) are from their runs on the same tile databases for
@@ -536,20 +536,22 @@ target                 netlists                                        result
 ``own-loop-report``    tile ECO ``6_final.v`` and                      pass, 71 loop registers, ten worst
                        ``6_final.spef``, SS                            paths +159.2 to +395.0 ps, depth 5 to
                                                                        14, no SLVT cell on them
-``own-flat-timing``    top eco_swap and tile ECO ``6_final.v``         **fail**: func SS hold -1.53 ps
-                       and ``6_final.spef``                            (``l1_ret_data[161]``), func FF hold
-                                                                       -1.36 ps (``span_data[14]``); setup
-                                                                       met (+1.73 ps at SS); shift met
+``own-flat-timing``    top eco_swap and tile ECO ``6_final.v``         **fail**: func SS hold -2.94 ps
+                       and ``6_final.spef``                            (``l1_ret_data[8]``), func FF hold
+                                                                       -4.53 ps (``l1_ret_data[510]``); setup
+                                                                       met (+11.46 ps at SS); shift met
 ``own-port-skew``      top eco_swap ``6_final.odb`` and                pass, 492 filter-port registers
-                       ``6_final.spef``                                within 47.8 ps at SS, 39.4 ps at TT,
-                                                                       35.6 ps at FF (limit 80 ps)
-``own-vt-share``       tile ECO and top eco_swap ``6_final.v``         pass, 0.95% SLVT in the tile, 5.32%
-                                                                       (1,792 of 33,708) in the top
+                       ``6_final.spef``                                within 45.2 ps at SS, 37.8 ps at TT,
+                                                                       33.9 ps at FF (limit 80 ps)
+``own-vt-share``       tile ECO and top eco_swap ``6_final.v``         pass, 0.95% SLVT in the tile, 5.25%
+                                                                       (1,770 of 33,717) in the top
 =====================  ==============================================  =====================================
 
 The flat timing misses are the top's own input paths, whose budgets have
 no minimum delay; no path inside a tile or across a tile's edge is worse.
-Flat, with the tiles' netlists in place of their views, the top's setup
-paths behind ``tex_ready`` read +1.73 ps where its sign-off reads
--13.5 ps: the two count the input budget from different reference
-arrivals (runs/top_closure.rst).
+The L1 return nets that the fifth attempt routed again out of the closed
+strips are faster, and the misses grew from -1.53 and -1.36 ps. Flat, with
+the tiles' netlists in place of their views, the top's setup paths behind
+``tex_ready`` read +11.46 ps where its sign-off reads -3.0 ps: the two
+count the input budget from different reference arrivals
+(runs/top_closure.rst).

@@ -36,3 +36,7 @@ top_eco_3,top,routed ECO third attempt (eco variant; sign-off at 9f6b6c3),-19.6,
 top_eco_fix_1,top,second routed repair with a new global route of the whole top (dropped; flow session),-14.1,,-11.1,,,,
 top_eco_fix,top,second routed repair (eco_fix variant; flow of d31e2ce; flow session at SS/TT/FF),-14.1,-544.3,4.9,,0,,
 top_eco_swap,top,threshold-voltage swaps (eco_swap variant; sign-off build/signoff_runs/top4),-13.5,-345.8,4.9,0,0,4840,33708
+top_eco_fix_5a,top,second repair with clock leaf delays and strip nets routed again (first build of the fifth attempt; flow of 9b3fdcc; flow session at SS/TT/FF),-14.6,,3.7,,0,,
+top_eco_swap_5a,top,swaps on the first build (swap stage of d31e2ce; sign-off build/signoff_runs/top5: clocks failed with 17 port registers over the window),-7.1,-32.4,2.1,0,0,4841,
+top_eco_fix_5,top,second repair without delays on leaves that feed further clock buffers (second build of the fifth attempt; flow of d015e29; flow session at SS/TT/FF),-13.2,,5.0,,0,,
+top_eco_swap_5,top,swaps on the second build (fifth attempt's hand-off; flow of d015e29; sign-off build/signoff_runs/top6),-3.0,-3.7,5.0,0,0,4840,33717

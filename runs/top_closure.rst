@@ -361,63 +361,203 @@ arrival from different clock networks) and misses hold by 1.53 ps at SS on
 L1 return inputs and 1.36 ps at FF on span inputs, whose budgets have no
 minimum delay.
 
+Fifth attempt: the output register's clock and the strip nets
+-------------------------------------------------------------
+
+The fourth attempt's misses were read again on its eco_swap database with
+its own extraction (trial sessions, not committed). The input budget of
+``tex_ready`` counts from the register nearest the mean clock arrival
+(``u_return_router.route_tile[30][0]``, 541.4 ps late at SS), and the
+output register captures on its early arrival: ``tex_data[459]`` at
+494.6 ps, so about 47 ps of the window goes to the derates on two clock
+paths that share no credited stage. 23 leaves held the 86 endpoints within
+3 ps of setup; the port registers spanned -24.2 to +39.0 ps about the mean
+against 46.9 ps allowed. Three changes went into the second repair
+(``flow/top/eco_fix.tcl``) and one into the swap stage
+(``flow/top/eco_swap.tcl``):
+
+- **Sizing rule.** A buffer is sized up only where no other load of its
+  driver falls below the margin or loses more than 0.2 ps (3 of the 8
+  sizings of the fourth attempt are kept: ``clone23892`` to BUFx5,
+  ``place9830`` and ``place9828`` to BUFx10).
+- **Clock leaf delays.** A leaf of register clock pins only, with an
+  endpoint within 5 ps of setup at SS, gets a BUFx2 (LVT or SLVT) in front
+  of its driver where the capture gains, hold into the leaf keeps 4 ps at
+  every corner (weighed jointly with the other delayed leaves, and without
+  the hold buffers taken out), launch setup keeps its margin and the leaf's
+  registers stay within 42 ps of the mean. The delays come from the
+  library's tables (BUFx2 driving a BUFx12 input at 10 to 40 ps input slew:
+  LVT 19.9 to 22.6 ps at SS, 15.8 at TT, 12.1 at FF; SLVT 16.7 to 18.7,
+  13.5, 10.7), because a trial that put the buffer into the netlist to time
+  it lost the extraction of the clock net that it cut.
+- **Strip nets.** One sink of each of the 22 nets in the closed north
+  strips is taken off before the incremental global route starts and put
+  back inside it, so that the router sees new pin positions, clears the
+  net's guides and routes it under the channel closure (a disconnection and
+  reconnection inside the incremental run leaves the pin set unchanged and
+  the guides in place, which is why the fourth attempt's reconnection did
+  not move them). 0 nets are left in the strips after the global route.
+- **Swap stage.** The delay buffers whose leaf still misses setup are tried
+  in LVT, kept where the capture gains and hold into the leaf, the worst
+  hold of every corner, launch setup and the window keep their margins.
+  Register swaps in either direction now weigh the register's own data
+  inputs too.
+
+First build of the fifth attempt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make top-eco-fix`` at ``9b3fdcc`` (eco_fix variant, 12 threads, 58
+minutes): 3 buffers sized up, 13 hold buffers taken out, 20 clock leaves
+delayed (2 LVT, 18 SLVT BUFx2), 22 strip nets routed again and none left in
+the strips, detailed routing to no violation (14123, 2058, 1760, 95, 16, 11,
+11, 0). The flow's session read setup -14.6 ps at SS, hold +3.7 ps at FF
+and no slew miss; the swap stage of ``d31e2ce`` took setup to -7.1 ps (33
+SLVT swaps). ``signoff run signoff/cancale_tex.toml -j 10 --record``
+(``build/signoff_runs/top5``)::
+
+    SIGNOFF FAIL cancale_tex (not signed off): 27 passed; failed: clocks; open: slack
+
+- **electrical passed**: no pin over the slew limit at any corner. A run of
+  ``--only electrical`` (``build/signoff_runs/top5_elec``) failed only on
+  its pending row, which was removed before the whole run.
+- **clocks failed**: 17 of 1,390 port registers over the window, worst
+  ``tex_data[221]`` at 559.1 ps against a mean of 506.8 ps at SS (52.4 ps,
+  limit 46.9). Three of the delayed leaves (``clknet_leaf_50``,
+  ``_39`` and ``_41``) also drive the first ECO's output-register clock
+  buffers (``eco_output_clock_723788`` and others), whose registers sat
+  near +38 ps already; the stage had weighed only the registers on the
+  leaf itself.
+- **slack**: setup -7.1 ps at SS on 12 endpoints (TNS -32.4 ps); hold
+  +2.1 ps. The delay buffer in front of ``tex_data[459]``'s leaf
+  (``clknet_leaf_31``) gained about 2.5 ps where the stage planned 16: its
+  branch (``clkbuf_3_7_0``, 13 loads) slews at 59 ps at SS, the BUFx2 took
+  49.7 ps from it, and the leaf driver, now driven sharply, went from about
+  74 ps to 26.8 ps.
+
+Trials of the swap stage on this build's eco_fix database (same variant,
+another work folder):
+
+- slowing the delay buffers to LVT where their leaf still missed setup
+  gained about 8 ps on each leaf (``clknet_leaf_31``: -7.2 to +0.8 ps) and
+  took setup to -4.9 ps at SS, but ended hold at +2.7 ps at FF: the LVT
+  input loads the branch, and its other leaves arrive later. The stage's end
+  check (FLW-0932) stopped it; the stage now checks each corner's worst hold
+  before it keeps such a swap.
+- the hold pass took ``tex_data[311]``'s register to LVT for a scan link's
+  hold and left its own data input 2.3 ps short of setup; register swaps
+  now weigh the register's data inputs too.
+- with both checks: 11 buffers to LVT, setup -4.9 ps at SS, hold +3.7 ps at
+  FF.
+
+Second build of the fifth attempt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A leaf with any load other than a register now gets no delay. The first
+version of that rule took the clock tree's dummy loads (``clkload``, output
+unconnected) for clock buffers and left 3 of 31 candidate leaves; its run
+was stopped after the decisions, about 10 minutes in, and the rule now
+passes a load whose outputs drive nothing (``d015e29``).
+
+The second build (``make top-eco-fix`` at ``d015e29``, 12 threads, about 60
+minutes): 3 buffers sized up, 13 hold buffers taken out, 9 clock leaves
+delayed (``clknet_leaf_69`` with an LVT BUFx2, ``_31``, ``_32``, ``_33``,
+``_34``, ``_35``, ``_36``, ``_37`` and ``_38`` with an SLVT one); 16
+candidate leaves feed the first ECO's output-register clock buffers and were
+left; 22 strip nets routed again, none left in the strips; detailed routing
+to no violation (14173, 2252, 1618, 98, 7, 4, 4, 0). Flow session: setup
+-13.2 ps at SS, hold +5.0 ps at FF, no slew miss. ``make top-eco-swap``
+(``f86934a``): 32 cells to SLVT, 2 delay buffers to LVT, setup -3.6 ps at SS,
+hold +5.0 ps at FF.
+
+``signoff run signoff/cancale_tex.toml -j 12 --record`` on this eco_swap
+variant (``build/signoff_runs/top6``, figures in runs/signoff.csv)::
+
+    SIGNOFF OPEN cancale_tex (not signed off): 28 passed; open: slack
+
+- **slack**: setup -3.0 ps at SS on 3 of 17,110 endpoints, TNS -3.7 ps,
+  worst ``tex_data[349]`` (``tex_ready`` through ``place9850``,
+  ``place9849``, ``rebuffer21882`` and ``clone14286``, every cell SLVT),
+  captured on ``clknet_leaf_41``, one of the leaves that feed an
+  output-register clock buffer and got no delay. Setup at TT +65.9 ps, at
+  FF +98.3 ps. Hold +14.4, +11.6 and +5.0 ps at SS, TT and FF.
+- **clocks passes**: port registers within 38.6 ps of the 506.9 ps mean
+  at SS (limit 46.9 ps), clock-pin slew 41.5 ps at TT.
+- **electrical passes**: no pin over 320 ps at any corner, worst
+  ``output696/A`` 308.5 ps at SS (6 pins over, worst 414.4 ps, in the
+  fourth attempt).
+- DRC 0 in the deck's 202 windows, LVS, IR drop 1.89% (VSS) and 1.65%
+  (VDD), power 159.9 mW, the bench, gatesim, coverage, mutants, equiv and
+  goals pass.
+
+The project's own checks on the same databases (``make own-flat-timing
+own-port-skew own-vt-share own-scan-top own-reset-top``):
+
+- pass: scan shift (19 chains), four-state reset on the routed netlists
+  (1,013 samples, no unknown control output), filter-port skew 45.2 ps at
+  SS (limit 80), Vt share 5.25% SLVT on the top (1,770 of 33,717 cells);
+- fail: flat timing. Setup is met (+11.46 ps at SS), but hold misses by
+  2.94 ps at SS (``l1_ret_data[8]`` to a return word register) and 4.53 ps
+  at FF (``l1_ret_data[510]``), on L1 return and span inputs whose budgets
+  have no minimum delay; in the fourth attempt it missed by 1.53 and 1.36 ps.
+  The L1 return nets routed again out of the strips are faster. Sign-off,
+  with the tiles' views and its own choice of the budgets' reference
+  register, reads hold +14.4 ps at SS on the same input.
+
+``make handoff`` was run on this eco_swap variant.
+
 Results
 -------
 
-====================  =============  =============  =============  =============  =============
-figure at SS          previous       closure,       closure,       third          fourth
-                      build          flow (routed,  sign-off       attempt,       attempt,
-                      (sign-off)     base)          (eco)          sign-off       sign-off
-                                                                   (eco)          (eco_swap)
-====================  =============  =============  =============  =============  =============
-setup WNS             -15.3 ps       -13.2 ps       -19.3 ps       -19.6 ps       -13.5 ps
-setup endpoints,      105            -              13             51, -211 ps    81, -345.8 ps
+====================  =============  =============  =============  =============  =============  =============
+figure at SS          previous       closure,       closure,       third          fourth         fifth
+                      build          flow (routed,  sign-off       attempt,       attempt,       attempt,
+                      (sign-off)     base)          (eco)          sign-off       sign-off       sign-off
+                                                                   (eco)          (eco_swap)     (eco_swap)
+====================  =============  =============  =============  =============  =============  =============
+setup WNS             -15.3 ps       -13.2 ps       -19.3 ps       -19.6 ps       -13.5 ps       -3.0 ps
+setup endpoints,      105            -              13             51, -211 ps    81, -345.8 ps  3, -3.7 ps
 TNS
-hold WNS (worst       -6.7 ps (SS)   -15.7 ps       -14.2 ps (FF)  +7.2 ps (FF)   +4.9 ps (FF)
+hold WNS (worst       -6.7 ps (SS)   -15.7 ps       -14.2 ps (FF)  +7.2 ps (FF)   +4.9 ps (FF)   +5.0 ps (FF)
 corner)
-slew pins over        29             17             6              5              6
-port registers over   6 (50.3 ps)    -              22 (47.7 ps)   0 (38.8 ps)    0 (39.0 ps)
-clock-pin slew, TT    53.0 ps        -              73.8 ps        73.7 ps        40.9 ps
-L1 strip nets         342 (centred   0 (centred     -              22             22
+slew pins over        29             17             6              5              6              0
+port registers over   6 (50.3 ps)    -              22 (47.7 ps)   0 (38.8 ps)    0 (39.0 ps)    0 (38.6 ps)
+clock-pin slew, TT    53.0 ps        -              73.8 ps        73.7 ps        40.9 ps        41.5 ps
+L1 strip nets         342 (centred   0 (centred     -              22             22             0
                       count)         count)
-SLVT share            3.13%          -              5.06%          5.14%          5.32%
-IR drop (VSS)         1.90%          -              1.89%          1.89%          1.89%
-power at TT           159.4 mW       -              159.9 mW       159.9 mW       159.9 mW
-DRC                   0              -              0              0              0
-====================  =============  =============  =============  =============  =============
+SLVT share            3.13%          -              5.06%          5.14%          5.32%          5.25%
+IR drop (VSS)         1.90%          -              1.89%          1.89%          1.89%          1.89%
+power at TT           159.4 mW       -              159.9 mW       159.9 mW       159.9 mW       159.9 mW
+DRC                   0              -              0              0              0              0
+====================  =============  =============  =============  =============  =============  =============
 
 The second column reads the routed base with the flow's constraints in the
 ECO session (``as routed``). The L1 strip nets are counted by guide length
 (over 20 um of M3 or M5 guide inside a north channel or 3 um into a tile);
 the earlier count (``channel nets``) took only guides centred in a channel
-and read none for the eco variant, which holds 22 by this count. Four
-attempts have now reached sign-off with the top's slack and electrical
-classes open (the first build, the closure build, its third ECO and the
-fourth attempt); the clocks class closed in the fourth. Slack and
-electrical stay in signoff/pending with the fourth attempt's figures, and
-its eco_swap variant is the hand-off: the worst setup and the clock-pin
-slew are better, the setup endpoints and one slew pin more.
+and read none for the eco variant, which holds 22 by this count; the fifth
+attempt's figure is the stage's own count after its global route. Five
+attempts have now reached sign-off with the top's slack class open (the
+first build, the closure build, its third ECO, the fourth and the fifth
+attempt); clocks closed in the fourth and electrical in the fifth. Slack
+stays in signoff/pending with the fifth attempt's figures, and its
+eco_swap variant is the hand-off.
 
 Next
 ----
 
-- Setup behind ``tex_ready``: the second repair's sizing rule must weigh
-  every endpoint behind a buffer's driver, not its worst path. In the swap
-  trial on the third attempt, with no buffer sized, the endpoints of the
-  other branches read -4.0 ps to +3 ps; sizing ``place9841`` and
-  ``clone23892`` moved them about 10 ps later. A trial of the stage without
-  detailed routing, with a rule that lets no other load of the driver lose
-  more than 0.2 ps below the margin, kept 3 of the 8 sizings (the largest,
-  ``clone23892``, to BUFx5 instead of BUFx24); it was not built through
-  routing in this session. In the flow itself, the enable tree of the
-  output register wants to be built by design before the clock tree
-  as a balanced buffer tree, so that no ECO has to mend it.
-- Slew: the first ECO's incremental global route must read
-  ``flow/top/fastroute.tcl`` (layer adjustments and the channel closure)
-  before it starts, or the strip nets come back; in the second repair,
-  neither an incremental route after taking their sinks off and back nor a
-  new global route of the whole top (which moved hold and slew elsewhere)
-  served. Routing those 22 nets alone again, with their old guides removed,
-  is the next step.
-- Hold at FF is +4.9 ps on a scan link of the output register
-  (``tex_data[240]`` to ``tex_data[241]``), within the margins.
+- Setup behind ``tex_ready`` (-3.0 ps at SS on 3 endpoints): the leaves
+  that feed the first ECO's output-register clock buffers got no delay.
+  The stage should weigh those buffers' registers as members of the leaf
+  (their window, hold and captures) rather than leave the leaf; in the first
+  build, where they were not weighed, three such leaves put 17 port
+  registers 52.4 ps after the mean. The delay model should also take the
+  leaf driver's input slew into account: on a branch that slews at 59 ps,
+  an SLVT BUFx2 gained 2.5 ps where the tables at 10 to 40 ps gave 16.
+- The first ECO's incremental global route still runs without
+  ``flow/top/fastroute.tcl``; the second repair now routes its strip nets
+  again (0 left), but the first ECO should read the settings before it
+  starts.
+- In the flow itself, the enable tree of the output register wants to be
+  built by design before the clock tree, so that no ECO has to mend it.
+- Flat timing misses hold on L1 return and span inputs by up to 4.53 ps
+  at FF; those input paths need hold margin at the top's repair.

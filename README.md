@@ -22,17 +22,17 @@ on their way down to the spine. The tile's own picture is
 
 The tile is signed off (`SIGNOFF PASS`). The top is routed, repaired and run
 through the whole sign-off, which it does not pass (`SIGNOFF OPEN`: setup
-and signal slew are open, every other check passes or does not apply), so
-the top is not signed off. The state is given below.
+misses by 3.0 ps at SS on 3 endpoints, every other check passes or does not
+apply), so the top is not signed off. The state is given below.
 
 ## Targets and results
 
 Each figure names the run that made it. Tile sign-off figures are from
 `signoff run signoff/cancale_tile.toml -j 8 --record` on the tile's ECO
 variant at commit `58dc196`. Top figures are from the whole `signoff run
-signoff/cancale_tex.toml -j 10 --record` on the top's eco_swap variant, the
-closure build's fourth attempt, whose databases the flow of commit
-`d31e2ce` builds (logs in `build/signoff_runs/top4c`), and from the
+signoff/cancale_tex.toml -j 12 --record` on the top's eco_swap variant, the
+closure build's fifth attempt, whose databases the flow of commit
+`d015e29` builds (logs in `build/signoff_runs/top6`), and from the
 project's own checks on the same databases. Both runs are recorded in `runs/signoff.csv`. Earlier top figures
 come from the runs' records in `runs/`.
 
@@ -57,18 +57,18 @@ come from the runs' records in `runs/`.
 | SLVT share, tile | at most 32% of cells | 0.95% (311 of 32,726) | `scripts/vt_share.py` on the tile ECO netlist |
 | scan shift, tile | every chain shifts | 2 chains of 1,871 flops pass | `make own-scan-tile` |
 | four-state reset, tile | no control output unknown | pass on the routed netlist | `make own-reset-tile` |
-| top size | 30,000 cells ceiling | 19,457 synthesised (17,798 logic cells); 33,708 placed with taps and repair buffers | top sign-off; `make own-vt-share` |
+| top size | 30,000 cells ceiling | 19,457 synthesised (17,798 logic cells); 33,717 placed with taps and repair buffers | top sign-off; `make own-vt-share` |
 | die outline | 1.3 : 1 | 353.457 x 271.890 um die, core (1.080, 1.080) to (352.377, 270.810) um | runs/top_real_tile_placement.rst |
 | top clock tree | tiles balanced with the top | tile pins 267.9 to 268.6 ps, registers 537.8 ps mean, tile insertion 264.3 ps (SS, after the tree, late arrivals); 506.9 ps mean arrival at sign-off | runs/top_closure.rst; top sign-off |
-| top port registers | within 5% of the period of the mean arrival | 39.0 ps at SS (limit 46.9 ps) | top sign-off |
-| filter-port register skew | at most 80 ps | 47.8 ps at SS, 39.4 ps at TT, 35.6 ps at FF | `make own-port-skew` |
-| top setup and hold | met in both modes at SS, TT, FF | **miss**: setup -13.5 ps (func, SS, 81 endpoints behind `tex_ready`, TNS -345.8 ps); hold met (+12.8 ps at SS, +9.9 ps at TT, +4.9 ps at FF) | top sign-off |
-| top slew | 320 ps signals, 60 ps clock pins at TT | **miss**: 6 signal pins at SS, 4 at TT, 3 at FF, worst 414.4 ps at SS (29 in the first build, 268 before its ECO); clock pins met, worst 40.9 ps at TT | top sign-off |
-| flat timing across both levels | met | **miss**: hold -1.53 ps at SS and -1.36 ps at FF in func on input paths; setup met (+1.73 ps at SS); shift met | `make own-flat-timing` |
+| top port registers | within 5% of the period of the mean arrival | 38.6 ps at SS (limit 46.9 ps) | top sign-off |
+| filter-port register skew | at most 80 ps | 45.2 ps at SS, 37.8 ps at TT, 33.9 ps at FF | `make own-port-skew` |
+| top setup and hold | met in both modes at SS, TT, FF | **miss**: setup -3.0 ps (func, SS, 3 endpoints behind `tex_ready`, TNS -3.7 ps; -13.5 ps on 81 in the fourth attempt); hold met (+14.4 ps at SS, +11.6 ps at TT, +5.0 ps at FF) | top sign-off |
+| top slew | 320 ps signals, 60 ps clock pins at TT | met: worst signal pin 308.5 ps at SS (6 pins over in the fourth attempt, 29 in the first build); clock pins worst 41.5 ps at TT | top sign-off |
+| flat timing across both levels | met | **miss**: hold -2.94 ps at SS and -4.53 ps at FF in func on L1 return and span input paths; setup met (+11.46 ps at SS); shift met | `make own-flat-timing` |
 | top DRC, LVS, routing | clean | 0 DRC in the 202 of 1,008 windows that the deck ran on, LVS pass, 0 router violations | top sign-off |
 | static IR drop, top | at most 2% | 1.89% (VSS, 13.3 mV), 1.65% (VDD, 11.5 mV), at 159.9 mW | top sign-off |
 | top power | - | 159.9 mW at TT on `test=workload`, 142.1 mW of it in the tiles | top sign-off |
-| SLVT share, top | at most 32% of cells | 5.32% (1,792 of 33,708) | `make own-vt-share` |
+| SLVT share, top | at most 32% of cells | 5.25% (1,770 of 33,717) | `make own-vt-share` |
 | scan shift, top | every chain shifts | 19 chains pass: 16 of 1,871 flops through the tiles, 2,538 and 2,539 on clk, 668 on pclk | `make own-scan-top` |
 | four-state reset, top | no control output unknown | pass on the routed netlists of both levels | `make own-reset-top` |
 
@@ -113,7 +113,7 @@ placed-design checks (endpoints, constraints, macros, supplies; cell legality
 is left to the full build) and the floorplan check, and runs `signoff
 --early` on the globally placed tile and on the top's synthesised netlist.
 The groups run side by side (`CI_JOBS`, 6). On this machine `.ci/run` (which calls `make ci`) took
-8.4 minutes on a clean clone of commit `2c71672` with an empty HOME and the
+9.3 minutes on a clean clone of commit `d015e29` with an empty HOME and the
 default settings.
 
 The whole sign-off runs outside CI:
@@ -164,8 +164,9 @@ slew (4 pins at TT) stay open after three attempts and are listed in
 `signoff/pending`. Under the release bars the tile gives `SIGNOFF PASS`
 (29 checks), and the top `SIGNOFF FAIL` on exactly those three checks, with
 27 passing, DRC and LVS among them. The hand-off has moved on since: the
-fourth attempt (flow of `d31e2ce`) closes the clock-pin slew and is not
-released.
+fourth attempt (flow of `d31e2ce`) closes the clock-pin slew, and the
+fifth (flow of `d015e29`) the signal slew, with setup at -3.0 ps; neither
+is released.
 
 ## State
 
@@ -197,38 +198,45 @@ routed ECO's own extraction at SS, TT and FF: a second repair
 (`flow/top/eco_fix.tcl`: buffers sized up and unneeded hold buffers taken
 out on paths short of setup, a buffer on `pix_credit`'s 130 um wire, the
 one spread register-tree leaf split) and threshold-voltage swaps
-(`flow/top/eco_swap.tcl`). It gives `SIGNOFF OPEN`: 27 checks pass,
-DRC, LVS, IR drop, power, the bench, clocks (clock-pin slew 40.9 ps at TT,
-from 73.7) and goals among them, hold is met at every corner; antenna does
-not apply (the kit has no antenna rules). Its eco_swap variant is the top's
-hand-off.
+(`flow/top/eco_swap.tcl`). The fifth attempt adds to the second repair a
+sizing rule that spares the driver's other loads, a delay buffer in front
+of the output register's clock leaves that are short of setup (within the
+port-register window and the hold margin), and a new global route of the
+22 L1 return nets that the first ECO had left in the closed strips; the swap
+stage slows those delay buffers to LVT where their leaf still misses. It
+gives `SIGNOFF OPEN`: 28 checks pass, DRC, LVS, IR drop, power, the bench,
+clocks (port registers within 38.6 ps of the mean, clock-pin slew 41.5 ps
+at TT), electrical (worst signal slew 308.5 ps at SS) and goals among them,
+hold is met at every corner; antenna does not apply (the kit has no antenna
+rules). Its eco_swap variant is the top's hand-off (runs/top_closure.rst,
+*Fifth attempt*).
 
 Open, each in `signoff/pending`:
 
-- the top's setup: -13.5 ps at SS on 81 endpoints behind `tex_ready`
-  (TNS -345.8 ps; -19.6 ps on 51 in the third attempt). Sign-off counts
+- the top's setup: -3.0 ps at SS on 3 endpoints behind `tex_ready`
+  (TNS -3.7 ps; -13.5 ps on 81 in the fourth attempt). Sign-off counts
   input budgets from the late arrival of the register nearest the mean and
   captures on the early one, so 5% of derate each way takes about 50 ps
-  from that window at SS (doc/plan.rst). The second repair's buffer sizing
-  slowed the other branches of the shared `tex_ready` tree by about 10 ps,
-  because its rule weighed only the worst path through each buffer's
-  driver;
-- the top's signal slew: 6 pins over 320 ps at SS (worst 414.4 ps), on L1
-  return nets that the first ECO's incremental global route, run without
-  the flow's channel closure, sent about 105 um down M3 in the closed
-  strips at the north tiles' edges; the second repair's incremental route
-  did not move them;
-- flat timing across both levels: setup met (+1.73 ps at SS), hold
-  misses under 2 ps on L1 return and span inputs (-1.53 ps at SS, -1.36 ps
-  at FF), whose input budgets have no minimum delay;
-- so the top is not signed off. Four attempts have reached sign-off with
-  the slack and electrical classes open (the first build, the closure
-  build, its third ECO and the fourth attempt), so they stay listed with
-  their best figures; release 1.0 went ahead from the third attempt (see
-  Release);
+  from that window at SS (doc/plan.rst). The three endpoints sit on clock
+  leaves that also drive the first ECO's output-register clock buffers,
+  which the second repair leaves undelayed because it does not yet weigh
+  those buffers' registers;
+- flat timing across both levels: setup met (+11.46 ps at SS), hold
+  misses on L1 return and span inputs (-2.94 ps at SS, -4.53 ps at FF),
+  whose input budgets have no minimum delay; the L1 return nets routed
+  again out of the closed strips are faster than before (-1.53 ps);
+- so the top is not signed off. Five attempts have reached sign-off with
+  the slack class open (the first build, the closure build, its third ECO,
+  the fourth and the fifth attempt), so it stays listed with its best
+  figure; clocks closed in the fourth attempt and electrical in the fifth;
+  release 1.0 went ahead from the third attempt (see Release);
 - one clean `make signoff` of both levels from an empty build folder has
   not been run in one go; the tile's figures come from its run at
-  `58dc196` and the top's from the closure build;
+  `58dc196` and the top's from the closure build's fifth attempt;
+- the first build of the fifth attempt failed the clocks check (17 port
+  registers 52.4 ps after the mean): its clock leaf delays moved registers
+  behind further clock buffers that the stage had not weighed
+  (runs/top_closure.rst);
 - the top's DRC runs, as the sign-off deck does, on 202 of the die's 1,008
   windows, and other draws (`--seed`) are not run;
 - survivors 4, 24 and 90 of the mutant draw, which change nothing that the
@@ -237,14 +245,15 @@ Open, each in `signoff/pending`:
   carry hold buffers (runs/top_clock_tree.rst);
 - doc/integration.rst gives the figures of the closure build's second ECO
   (flow of `f0a0634`); the hand-off's own figures are those above (`make
-  handoff` was run on the eco_swap variant);
+  handoff` was run on the fifth attempt's eco_swap variant);
 - the flow's own abstracts (`make top-views`, `make tile-views`) stop their
   obstructions at the extent of the block's shapes, so their outer edges
   are open by about a micron; `make handoff` widens them to the die. The
   strips hold no shape of the block, and the top's DRC on the merged layout
-  found no violation, but the top's own router was given them as free: the
-  nets of the open slew pins run on M3 in such a strip (at x = 170.757 um,
-  where tile 2's obstruction ends at 170.675 um);
+  found no violation, but the top's own router was given them as free: in
+  the fourth attempt the nets of the slew pins ran on M3 in such a strip
+  (at x = 170.757 um, where tile 2's obstruction ends at 170.675 um); the
+  fifth attempt routes them again under the channel closure;
 - the flow's views are written from constraints with a driving cell on the
   inputs, which write_timing_model counts into every arc; `make handoff`
   writes the hand-off models without it.
