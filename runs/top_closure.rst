@@ -550,9 +550,15 @@ Next
   The stage should weigh those buffers' registers as members of the leaf
   (their window, hold and captures) rather than leave the leaf; in the first
   build, where they were not weighed, three such leaves put 17 port
-  registers 52.4 ps after the mean. The delay model should also take the
-  leaf driver's input slew into account: on a branch that slews at 59 ps,
-  an SLVT BUFx2 gained 2.5 ps where the tables at 10 to 40 ps gave 16.
+  registers 52.4 ps after the mean. A trial of the stage's decisions with
+  those registers weighed as the leaf's own (not committed, not routed)
+  left the same 9 leaves: with the table delays, every such leaf would put
+  its further registers 47 to 61 ps after the mean, and ``clknet_leaf_41``
+  (``tex_data[349]``'s leaf) 55.7 ps with an SLVT buffer, where the first
+  build, which moved them unweighed, measured 42.0 ps. So the delay model
+  must take the branch's slew into account before weighing them can help:
+  on a branch that slews at 59 ps, an SLVT BUFx2 gained 2.5 ps where the
+  tables at 10 to 40 ps gave 16.
 - The first ECO's incremental global route still runs without
   ``flow/top/fastroute.tcl``; the second repair now routes its strip nets
   again (0 left), but the first ECO should read the settings before it
