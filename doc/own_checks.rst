@@ -264,6 +264,23 @@ Three settings are made by the scripts themselves
   constraints are read, so that the paths of both ``test_mode`` values are
   timed, which covers shift.
 
+The port budgets count from the register nearest the mean clock arrival of
+the session's registers (the sign-off command's SDC helper, sourced by the
+top's constraints). In a flat session those are the registers of the whole
+hierarchy, the tiles' included, while sign-off and the top's own flow see
+each tile as a macro and count the top's registers alone. Read on the fifth
+attempt's hand-off (sessions of ``build/lead/ana4/flat_ref.tcl``, not
+committed): 35,025 registers in the flat session (29,944 in the tiles)
+against 5,081; mean arrival 491.1 ps at SS and 307.5 ps at FF, against
+506.9 and 319.1 ps for the top alone; reference registers inside tiles
+(``u_tile_6``'s ``partial_sum[18]`` at SS, ``u_tile_4``'s ``pix_data[0]``
+at FF) in place of the top's ``tex_data[101]``. Every input path's hold
+then reads 17.75 ps less at SS and 9.94 ps less at FF than in the top's
+own sessions, and input setup about 14.5 ps more at SS. The check keeps
+this stricter reference for input hold, and the top's last routed repair
+(``flow/top/eco_trim.tcl``) gives input hold paths the margin that it
+needs.
+
 A session fails when:
 
 - a file is missing, or the tool stops with an error, runs past its time-out

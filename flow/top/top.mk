@@ -46,7 +46,7 @@ TOP_CTS_INPUTS := flow/top/clock_tree.tcl flow/top/cts_repair.tcl flow/top/tile_
 TOP_FINAL_INPUTS := flow/top/layer_rc.tcl flow/top/final_timing.tcl
 
 .PHONY: top-tile-views top-standin top-synth top-floorplan top-place top-global-route top-cts top-grt top-route \
-  top-final top-eco top-eco-fix top-eco-swap top-views top-power-sources top-checks top-picture top-final-picture
+  top-final top-eco top-eco-fix top-eco-swap top-eco-trim top-eco-trim2 top-views top-power-sources top-checks top-picture top-final-picture
 
 TOP_STANDIN_WIDTH ?= 64
 TOP_STANDIN_HEIGHT ?= 81
@@ -86,10 +86,10 @@ top-route: top-grt
 # tiles' layout merged
 # hand-off views of the top, each corner in a session of its own
 TOP_VIEW_INPUTS := flow/common/abstract.tcl constraints/top/func.sdc
-top-views: top-eco-swap
-	$(call staged,$(TOP_STAMPS)/views,$(TOP_VIEW_INPUTS),$(TOP_STAMPS)/eco_swap,$(TOP_SETTINGS),\
+top-views: top-eco-trim2
+	$(call staged,$(TOP_STAMPS)/views,$(TOP_VIEW_INPUTS),$(TOP_STAMPS)/eco_trim2,$(TOP_SETTINGS),\
 	  for corner in slow typical fast; do \
-	    $(TOP_ORFS) FLOW_VARIANT=eco_swap TILE_LIB_TYPICAL=$(abspath $(TOP_TILE_DIR)/cancale_tile_typical.lib) DONT_USE_CELLS='$(DONT_USE)' \
+	    $(TOP_ORFS) FLOW_VARIANT=eco_trim2 TILE_LIB_TYPICAL=$(abspath $(TOP_TILE_DIR)/cancale_tile_typical.lib) DONT_USE_CELLS='$(DONT_USE)' \
 	      ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=6_final RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
 	      RUN_LOG_NAME_STEM=abstract_$$corner run || exit 1; \
 	  done)
@@ -135,8 +135,7 @@ top-eco-fix: top-eco
 	  $(TOP_ORFS) FLOW_VARIANT=eco_fix DONT_USE_CELLS='$(DONT_USE)' do-6_final.sdc do-6_report do-gds,cat flow/top/config.mk)
 
 # Threshold-voltage swaps on the second repair's routed top, judged on its
-# extraction at three corners (flow/top/eco_swap.tcl). No wire changes. Its
-# result, the eco_swap variant, is the top's hand-off.
+# extraction at three corners (flow/top/eco_swap.tcl). No wire changes.
 TOP_SWAP_RESULTS := build/top/results/asap7/cancale_tex/eco_swap
 TOP_SWAP_SETTINGS := ECO_SWAP_SETUP_MARGIN=3 ECO_SWAP_HOLD_MARGIN=3 ECO_SWAP_WINDOW=42
 top-eco-swap: top-eco-fix
@@ -146,7 +145,41 @@ top-eco-swap: top-eco-fix
 	    $(TOP_THREE_CORNERS) $(TOP_SWAP_SETTINGS) RUN_SCRIPT=$(CURDIR)/flow/top/eco_swap.tcl RUN_LOG_NAME_STEM=eco_swap run && \
 	  $(TOP_ORFS) FLOW_VARIANT=eco_swap DONT_USE_CELLS='$(DONT_USE)' do-6_final.sdc do-6_report do-gds,cat flow/top/config.mk)
 
-TOP_HANDOFF_RESULTS := $(TOP_SWAP_RESULTS)
+# Last routed repair, judged on the swap stage's extraction at three corners
+# (flow/top/eco_trim.tcl): a clock delay buffer in front of single registers
+# still short of setup, and a delay buffer in front of data pins whose hold
+# from an input port is short of the margin that the flat timing of both
+# levels needs; the changed nets get new guides, the others keep theirs, and
+# detailed routing starts again. The buffer delays in TOP_TRIM_SETTINGS are the range that a
+# trial measured on placement estimates (SLVT), and scaled from the second
+# repair's figures (LVT).
+TOP_TRIM_RESULTS := build/top/results/asap7/cancale_tex/eco_trim
+TOP_TRIM_SETTINGS := ECO_TRIM_SETUP_MARGIN=4 ECO_TRIM_HOLD=4 ECO_TRIM_WINDOW=42 \
+  ECO_TRIM_INPUT_HOLD='slow:20 typical:15 fast:11' \
+  ECO_TRIM_CELLS='BUFx2_ASAP7_75t_SL:15:18:11:13.5:9:11 BUFx2_ASAP7_75t_L:18:21.5:13:16:10:12.5'
+top-eco-trim: top-eco-swap
+	$(call staged,$(TOP_STAMPS)/eco_trim,flow/top/eco_trim.tcl flow/top/fastroute.tcl flow/top/detail_route_layers.tcl \
+	  $(TOP_FINAL_INPUTS) $(TOP_TILE_GDS),$(TOP_STAMPS)/eco_swap,$(TOP_SETTINGS) $(TOP_TRIM_SETTINGS),\
+	  mkdir -p $(TOP_TRIM_RESULTS) && cp $(TOP_SWAP_RESULTS)/5_route.sdc $(TOP_TRIM_RESULTS)/ && \
+	  $(TOP_ORFS) FLOW_VARIANT=eco_trim DONT_USE_CELLS='$(DONT_USE)' ECO_SOURCE=$(CURDIR)/$(TOP_SWAP_RESULTS) \
+	    $(TOP_THREE_CORNERS) $(TOP_TRIM_SETTINGS) RUN_SCRIPT=$(CURDIR)/flow/top/eco_trim.tcl RUN_LOG_NAME_STEM=eco_trim run && \
+	  $(TOP_ORFS) FLOW_VARIANT=eco_trim DONT_USE_CELLS='$(DONT_USE)' do-6_final.sdc do-6_report do-gds,cat flow/top/config.mk)
+
+# The last repair's second pass, judged on the first pass's extraction, with
+# a wider setup margin: the first pass's reroute moved setup by up to 4.2 ps
+# on endpoints that it had not touched, and the budgets' reference register
+# changed with it. Its result, the eco_trim2 variant, is the top's hand-off.
+TOP_TRIM2_RESULTS := build/top/results/asap7/cancale_tex/eco_trim2
+TOP_TRIM2_SETTINGS := $(subst ECO_TRIM_SETUP_MARGIN=4,ECO_TRIM_SETUP_MARGIN=8,$(TOP_TRIM_SETTINGS))
+top-eco-trim2: top-eco-trim
+	$(call staged,$(TOP_STAMPS)/eco_trim2,flow/top/eco_trim.tcl flow/top/fastroute.tcl flow/top/detail_route_layers.tcl \
+	  $(TOP_FINAL_INPUTS) $(TOP_TILE_GDS),$(TOP_STAMPS)/eco_trim,$(TOP_SETTINGS) $(TOP_TRIM2_SETTINGS),\
+	  mkdir -p $(TOP_TRIM2_RESULTS) && cp $(TOP_TRIM_RESULTS)/5_route.sdc $(TOP_TRIM2_RESULTS)/ && \
+	  $(TOP_ORFS) FLOW_VARIANT=eco_trim2 DONT_USE_CELLS='$(DONT_USE)' ECO_SOURCE=$(CURDIR)/$(TOP_TRIM_RESULTS) \
+	    $(TOP_THREE_CORNERS) $(TOP_TRIM2_SETTINGS) RUN_SCRIPT=$(CURDIR)/flow/top/eco_trim.tcl RUN_LOG_NAME_STEM=eco_trim run && \
+	  $(TOP_ORFS) FLOW_VARIANT=eco_trim2 DONT_USE_CELLS='$(DONT_USE)' do-6_final.sdc do-6_report do-gds,cat flow/top/config.mk)
+
+TOP_HANDOFF_RESULTS := $(TOP_TRIM2_RESULTS)
 
 # feed points of the chip grid for sign-off's drop analysis, from the straps
 top-power-sources: top-global-route flow/top/power_sources.py
@@ -171,6 +204,6 @@ top-picture: top-global-route
 
 # picture of the routed top from its merged hand-off GDS: the top cell's own
 # routing, without the supply mesh above M7
-top-final-picture: top-eco-swap flow/top/final_picture.py
+top-final-picture: top-eco-trim2 flow/top/final_picture.py
 	klayout -zz -r flow/top/final_picture.py -rd layout=$(TOP_HANDOFF_RESULTS)/6_final.gds \
 	  -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd out=$(TOP_HANDOFF_RESULTS)/routed.png
