@@ -279,7 +279,8 @@ then reads 17.75 ps less at SS and 9.94 ps less at FF than in the top's
 own sessions, and input setup about 14.5 ps more at SS. The check keeps
 this stricter reference for input hold, and the top's last routed repair
 (``flow/top/eco_trim.tcl``) gives input hold paths the margin that it
-needs.
+needs. Each session prints its reference register, the mean and the number
+of registers it counted.
 
 A session fails when:
 
@@ -289,7 +290,8 @@ A session fails when:
 - a driver with loads has no parasitics or only part of them, beyond
   ``--max-unannotated`` (0). A driver whose net reaches no load, such as the
   tree builder's dummy loads (271 in each tile), is counted apart,
-- a register's clock pin has no arrival,
+- a register's clock pin has no arrival, or no reference register is
+  chosen for ``clk``'s port budgets,
 - OpenSTA prints a warning other than 1212 (lines of the ASAP7 Liberty
   files) or 1010 (no common period of ``clk`` and ``pclk``).
 
@@ -359,6 +361,9 @@ input                                                  result
 =====================================================  =================================================
 tile SPEF cut in the middle of a net                   OpenSTA stops with a syntax error (1670), FAIL
 tile SPEF cut after its 20,000th net                   12,952 drivers without parasitics, FAIL
+a session log with its ``result reference clk`` line   "no reference register for the port budgets of
+taken out, given to the script's parser                clk", FAIL
+(``parse_session``)
 =====================================================  =================================================
 
 Filter-port skew
@@ -480,6 +485,9 @@ input                                                  result
 ``--loop "u_alignment.residue*"``                      65 loop registers of 71, FAIL
 tile SPEF cut in the middle of a net                   OpenSTA stops with a syntax error (1670), FAIL
 tile SPEF cut after its 20,000th net                   12,952 drivers without parasitics, FAIL
+a session log with its ``result reference clk`` line   "no reference register for the port budgets of
+taken out, given to the script's parser                clk", FAIL
+(``parse_session``)
 =====================================================  =================================================
 
 Vt share

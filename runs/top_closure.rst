@@ -505,6 +505,71 @@ own-port-skew own-vt-share own-scan-top own-reset-top``):
 
 ``make handoff`` was run on this eco_swap variant.
 
+Sixth attempt: a last routed repair
+-----------------------------------
+
+Two classes stayed open on the fifth attempt's hand-off: setup -3.0 ps at
+SS behind ``tex_ready`` on leaves that the second repair could not delay,
+and the project's flat timing, which missed input hold by 2.94 ps at SS and
+4.53 ps at FF. Both were read on that hand-off before anything was changed:
+
+- **Flat timing's reference.** Sessions of the flat check with the
+  reference printed (``build/lead/ana4/flat_ref.tcl``, not committed) and a
+  session of the top alone on the same databases gave the same input paths
+  17.75 ps less hold at SS and 9.94 ps less at FF in the flat check, on every
+  path (``l1_ret_data[8]``: +14.81 against -2.94 ps at SS;
+  ``l1_ret_data[510]``, ``span_data[14]`` and ``tex_ready`` to
+  ``tex_data[30]`` at FF alike). The port budgets count from the register
+  nearest the mean arrival of the session's registers: 35,025 in a flat
+  session, the tiles' 29,944 among them, against the top's 5,081 where each
+  tile is a macro. The flat mean is 491.1 ps at SS (top 506.9 ps) and its
+  reference register lies inside a tile (``u_tile_6``'s ``partial_sum[18]``,
+  early arrival 457.5 ps). The flat check keeps that reference; the top's
+  input hold paths need the margin (doc/own_checks.rst, *Flat timing*).
+- **Setup.** The 18 registers within 4 ps of setup at SS are output
+  registers behind ``tex_ready`` on leaves that feed the first ECO's
+  output-register clock buffers, which the second repair left whole. A
+  delay on a single register's clock pin moves that register alone.
+
+``flow/top/eco_trim.tcl`` (stage ``top-eco-trim``) reads the swap stage's
+extraction at SS, TT and FF and inserts BUFx2 cells: one between a register
+and its clock leaf where its capture setup gains, hold into it keeps its
+guard (4 ps, or 20/15/11 ps at SS/TT/FF on paths from input ports), its
+launch setup keeps the margin and it stays inside the port-register window;
+and one in front of each data pin whose hold from an input port is below
+20/15/11 ps, where its setup keeps the margin. A dry run measured the SLVT
+BUFx2 at 16.1 to 16.7 ps (clock pin) and 17.6 to 18.5 ps (data pin) at SS,
+11.9 to 12.6 ps at TT and 9.6 to 10.0 ps at FF on placement estimates;
+the stage's delay table takes that range.
+
+First trial (decisions of ``4a8fab2`` without the scan-input buffers; not
+kept):
+
+- 14 register clock delays (SLVT), 74 input hold delays, 1 cell to LVT;
+  4 registers had no fit, 3 of them on a scan input's hold from the
+  previous flop of their chain.
+- Routing only the changed nets and those of the 1,237 cells within 2 um
+  of a new buffer stopped in the router's third iteration on
+  ``u_return_router.gen_return_word[4].u_word.q[30]``'s scan input without
+  access (DRT-1231; 5,094 and 1,073 violations before), as the first ECO's
+  partial reroute had. The stage now removes every signal wire, as the
+  second repair does.
+- With the full reroute (14,136, 2,310, 1,541, 161, 27, 3, 3, 0
+  violations), a session of the top alone read setup -3.56 ps at SS on 13
+  endpoints, hold +20.4, +12.6 and +6.7 ps at SS, TT and FF, and input hold
+  +20.4, +19.8 and +12.5 ps. The budgets' reference register had changed
+  from ``tex_data[101]`` (late arrival 539.1 ps at SS) to
+  ``route_tile[30][0]`` (541.3 ps) with a mean 0.19 ps later, and the
+  endpoints that the stage had not touched moved by up to 4.2 ps (worst
+  ``tex_data[250]``, 0.6 to -3.56 ps, one of the registers without a fit;
+  three ``l1_req_ready`` registers of the return router at -1.7 ps).
+
+So the stage now gives a scan input behind a short link its own hold
+buffer where a register's clock delay needs it, and runs a second time
+(``top-eco-trim2``) on the first pass's extraction with an 8 ps setup
+margin.
+
+
 Results
 -------
 

@@ -25,7 +25,7 @@ NUMBER_KEYS = {
     "unannotated_with_loads", "register_clock_pins", "unclocked_registers",
     "setup_wns", "setup_tns", "hold_wns", "hold_tns",
 }
-LIST_KEYS = {"unannotated_driver", "unparsed_annotation", "setup_path", "hold_path"}
+LIST_KEYS = {"unannotated_driver", "unparsed_annotation", "setup_path", "hold_path", "reference"}
 
 
 class Miss(Exception):
@@ -80,6 +80,12 @@ def parse_session(text, log):
     missing = NUMBER_KEYS - figures.keys()
     if missing:
         raise Miss(f"{log}: no {', '.join(sorted(missing))}")
+    for fields in lists["reference"]:
+        if len(fields) != 4:
+            raise Miss(f"{log}: unparsed reference {' '.join(fields)}")
+        float(fields[2])
+    if "clk" not in [fields[0] for fields in lists["reference"]]:
+        raise Miss(f"{log}: no reference register for the port budgets of clk")
     for key in ("setup_path", "hold_path"):
         for fields in lists[key]:
             if len(fields) != 3:
@@ -241,6 +247,11 @@ def main():
             say(f"{mode:6} {corner:6} {figures['setup_wns']:10.2f} {figures['setup_tns']:10.2f}"
                 f" {figures['hold_wns']:9.2f} {figures['hold_tns']:9.2f} {unannotated:11.0f}"
                 f" {figures['floating_drivers']:8.0f} {figures['register_clock_pins']:9.0f}")
+        say()
+        say("reference register of the port budgets (nearest the mean arrival of the session's registers)")
+        for name, lists in details:
+            for clock, pin, mean, count in lists["reference"]:
+                say(f"  {name}: {clock} {pin}, mean {float(mean):.2f} ps over {count} registers")
         for name, lists in details:
             for check in ("setup", "hold"):
                 say()

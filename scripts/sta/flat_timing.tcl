@@ -18,6 +18,19 @@ source [file join [file dirname [info script]] constraints.tcl]
 
 source [file join [file dirname [info script]] annotation.tcl]
 
+# the register from whose clock arrival the port budgets count, chosen by
+# the constraints (the register nearest the mean arrival of every register
+# in the session), with that mean and the number of registers
+foreach clock [all_clocks] {
+  set clock_name [get_name $clock]
+  lassign [::clock_arrival::measure $clock_name] - pins means
+  foreach key [array names ::clock_arrival::chosen "$clock_name,*"] {
+    set pin $::clock_arrival::chosen($key)
+    puts "result reference $clock_name [get_full_name $pin] [format %.2f [expr { [lindex $means 1] * 1e12 }]]\
+      [dict size $pins]"
+  }
+}
+
 # registers that no clock reaches
 set unclocked 0
 foreach pin [all_registers -clock_pins] {
