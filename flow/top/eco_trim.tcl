@@ -31,8 +31,7 @@
 # between two registers that both get one are counted on both ends. An input
 # hold delay is kept where the data pin's setup keeps ECO_TRIM_SETUP_MARGIN
 # at the slow corner; where none fits, the SLVT cells of the path go to LVT
-# where setup allows. The stage runs twice in the flow (top.mk): the second
-# pass reads the first's extraction.
+# where setup allows.
 # Only the new buffers move at legalisation (every other cell is locked).
 # The incremental global route gives the changed nets guides, the others
 # keep theirs, every signal wire is removed and detailed routing starts

@@ -46,7 +46,7 @@ TOP_CTS_INPUTS := flow/top/clock_tree.tcl flow/top/cts_repair.tcl flow/top/tile_
 TOP_FINAL_INPUTS := flow/top/layer_rc.tcl flow/top/final_timing.tcl
 
 .PHONY: top-tile-views top-standin top-synth top-floorplan top-place top-global-route top-cts top-grt top-route \
-  top-final top-eco top-eco-fix top-eco-swap top-eco-trim top-eco-trim2 top-eco-slew top-views top-power-sources top-checks top-picture top-final-picture
+  top-final top-eco top-eco-fix top-eco-swap top-eco-trim top-eco-slew top-views top-power-sources top-checks top-picture top-final-picture
 
 TOP_STANDIN_WIDTH ?= 64
 TOP_STANDIN_HEIGHT ?= 81
@@ -165,29 +165,15 @@ top-eco-trim: top-eco-swap
 	    $(TOP_THREE_CORNERS) $(TOP_TRIM_SETTINGS) RUN_SCRIPT=$(CURDIR)/flow/top/eco_trim.tcl RUN_LOG_NAME_STEM=eco_trim run && \
 	  $(TOP_ORFS) FLOW_VARIANT=eco_trim DONT_USE_CELLS='$(DONT_USE)' do-6_final.sdc do-6_report do-gds,cat flow/top/config.mk)
 
-# The last repair's second pass, judged on the first pass's extraction, with
-# a wider setup margin: the first pass's reroute moved setup by up to 4.2 ps
-# on endpoints that it had not touched, and the budgets' reference register
-# changed with it.
-TOP_TRIM2_RESULTS := build/top/results/asap7/cancale_tex/eco_trim2
-TOP_TRIM2_SETTINGS := $(subst ECO_TRIM_SETUP_MARGIN=4,ECO_TRIM_SETUP_MARGIN=8,$(TOP_TRIM_SETTINGS))
-top-eco-trim2: top-eco-trim
-	$(call staged,$(TOP_STAMPS)/eco_trim2,flow/top/eco_trim.tcl flow/top/fastroute.tcl flow/top/detail_route_layers.tcl \
-	  $(TOP_FINAL_INPUTS) $(TOP_TILE_GDS),$(TOP_STAMPS)/eco_trim,$(TOP_SETTINGS) $(TOP_TRIM2_SETTINGS),\
-	  mkdir -p $(TOP_TRIM2_RESULTS) && cp $(TOP_TRIM_RESULTS)/5_route.sdc $(TOP_TRIM2_RESULTS)/ && \
-	  $(TOP_ORFS) FLOW_VARIANT=eco_trim2 DONT_USE_CELLS='$(DONT_USE)' ECO_SOURCE=$(CURDIR)/$(TOP_TRIM_RESULTS) \
-	    $(TOP_THREE_CORNERS) $(TOP_TRIM2_SETTINGS) RUN_SCRIPT=$(CURDIR)/flow/top/eco_trim.tcl RUN_LOG_NAME_STEM=eco_trim run && \
-	  $(TOP_ORFS) FLOW_VARIANT=eco_trim2 DONT_USE_CELLS='$(DONT_USE)' do-6_final.sdc do-6_report do-gds,cat flow/top/config.mk)
-
-# Slew swaps on the second pass's routed top (flow/top/eco_slew.tcl): the
+# Slew swaps on the last repair's routed top (flow/top/eco_slew.tcl): the
 # driver of a pin over its slew limit goes to SLVT; no wire changes. Its
 # result, the eco_slew variant, is the top's hand-off.
 TOP_SLEW_RESULTS := build/top/results/asap7/cancale_tex/eco_slew
 TOP_SLEW_SETTINGS := ECO_SLEW_HOLD_MARGIN=3
-top-eco-slew: top-eco-trim2
-	$(call staged,$(TOP_STAMPS)/eco_slew,flow/top/eco_slew.tcl $(TOP_FINAL_INPUTS) $(TOP_TILE_GDS),$(TOP_STAMPS)/eco_trim2,$(TOP_SETTINGS) $(TOP_SLEW_SETTINGS),\
-	  mkdir -p $(TOP_SLEW_RESULTS) && cp $(TOP_TRIM2_RESULTS)/5_route.sdc $(TOP_SLEW_RESULTS)/ && \
-	  $(TOP_ORFS) FLOW_VARIANT=eco_slew DONT_USE_CELLS='$(DONT_USE)' ECO_SOURCE=$(CURDIR)/$(TOP_TRIM2_RESULTS) \
+top-eco-slew: top-eco-trim
+	$(call staged,$(TOP_STAMPS)/eco_slew,flow/top/eco_slew.tcl $(TOP_FINAL_INPUTS) $(TOP_TILE_GDS),$(TOP_STAMPS)/eco_trim,$(TOP_SETTINGS) $(TOP_SLEW_SETTINGS),\
+	  mkdir -p $(TOP_SLEW_RESULTS) && cp $(TOP_TRIM_RESULTS)/5_route.sdc $(TOP_SLEW_RESULTS)/ && \
+	  $(TOP_ORFS) FLOW_VARIANT=eco_slew DONT_USE_CELLS='$(DONT_USE)' ECO_SOURCE=$(CURDIR)/$(TOP_TRIM_RESULTS) \
 	    $(TOP_THREE_CORNERS) $(TOP_SLEW_SETTINGS) RUN_SCRIPT=$(CURDIR)/flow/top/eco_slew.tcl RUN_LOG_NAME_STEM=eco_slew run && \
 	  $(TOP_ORFS) FLOW_VARIANT=eco_slew DONT_USE_CELLS='$(DONT_USE)' do-6_final.sdc do-6_report do-gds,cat flow/top/config.mk)
 
