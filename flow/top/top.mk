@@ -46,7 +46,7 @@ TOP_CTS_INPUTS := flow/top/clock_tree.tcl flow/top/cts_repair.tcl flow/top/tile_
 TOP_FINAL_INPUTS := flow/top/layer_rc.tcl flow/top/final_timing.tcl
 
 .PHONY: top-tile-views top-standin top-synth top-floorplan top-place top-global-route top-cts top-grt top-route \
-  top-final top-eco top-eco-fix top-eco-swap top-eco-trim top-eco-slew top-views top-power-sources top-checks top-picture top-final-picture
+  top-final top-eco top-eco-fix top-eco-swap top-eco-trim top-eco-vt top-views top-power-sources top-checks top-picture top-final-picture
 
 TOP_STANDIN_WIDTH ?= 64
 TOP_STANDIN_HEIGHT ?= 81
@@ -86,10 +86,10 @@ top-route: top-grt
 # tiles' layout merged
 # hand-off views of the top, each corner in a session of its own
 TOP_VIEW_INPUTS := flow/common/abstract.tcl constraints/top/func.sdc
-top-views: top-eco-slew
-	$(call staged,$(TOP_STAMPS)/views,$(TOP_VIEW_INPUTS),$(TOP_STAMPS)/eco_slew,$(TOP_SETTINGS),\
+top-views: top-eco-vt
+	$(call staged,$(TOP_STAMPS)/views,$(TOP_VIEW_INPUTS),$(TOP_STAMPS)/eco_vt,$(TOP_SETTINGS),\
 	  for corner in slow typical fast; do \
-	    $(TOP_ORFS) FLOW_VARIANT=eco_slew TILE_LIB_TYPICAL=$(abspath $(TOP_TILE_DIR)/cancale_tile_typical.lib) DONT_USE_CELLS='$(DONT_USE)' \
+	    $(TOP_ORFS) FLOW_VARIANT=eco_vt TILE_LIB_TYPICAL=$(abspath $(TOP_TILE_DIR)/cancale_tile_typical.lib) DONT_USE_CELLS='$(DONT_USE)' \
 	      ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=6_final RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
 	      RUN_LOG_NAME_STEM=abstract_$$corner run || exit 1; \
 	  done)
@@ -165,19 +165,22 @@ top-eco-trim: top-eco-swap
 	    $(TOP_THREE_CORNERS) $(TOP_TRIM_SETTINGS) RUN_SCRIPT=$(CURDIR)/flow/top/eco_trim.tcl RUN_LOG_NAME_STEM=eco_trim run && \
 	  $(TOP_ORFS) FLOW_VARIANT=eco_trim DONT_USE_CELLS='$(DONT_USE)' do-6_final.sdc do-6_report do-gds,cat flow/top/config.mk)
 
-# Slew swaps on the last repair's routed top (flow/top/eco_slew.tcl): the
-# driver of a pin over its slew limit goes to SLVT; no wire changes. Its
-# result, the eco_slew variant, is the top's hand-off.
-TOP_SLEW_RESULTS := build/top/results/asap7/cancale_tex/eco_slew
-TOP_SLEW_SETTINGS := ECO_SLEW_HOLD_MARGIN=3
-top-eco-slew: top-eco-trim
-	$(call staged,$(TOP_STAMPS)/eco_slew,flow/top/eco_slew.tcl $(TOP_FINAL_INPUTS) $(TOP_TILE_GDS),$(TOP_STAMPS)/eco_trim,$(TOP_SETTINGS) $(TOP_SLEW_SETTINGS),\
-	  mkdir -p $(TOP_SLEW_RESULTS) && cp $(TOP_TRIM_RESULTS)/5_route.sdc $(TOP_SLEW_RESULTS)/ && \
-	  $(TOP_ORFS) FLOW_VARIANT=eco_slew DONT_USE_CELLS='$(DONT_USE)' ECO_SOURCE=$(CURDIR)/$(TOP_TRIM_RESULTS) \
-	    $(TOP_THREE_CORNERS) $(TOP_SLEW_SETTINGS) RUN_SCRIPT=$(CURDIR)/flow/top/eco_slew.tcl RUN_LOG_NAME_STEM=eco_slew run && \
-	  $(TOP_ORFS) FLOW_VARIANT=eco_slew DONT_USE_CELLS='$(DONT_USE)' do-6_final.sdc do-6_report do-gds,cat flow/top/config.mk)
+# Threshold-voltage swaps on the last repair's routed top
+# (flow/top/eco_vt.tcl), judged on its extraction at three corners: the
+# driver of a pin over its slew limit goes to SLVT, then the LVT cells on
+# paths short of setup, where hold, and hold from input ports at the flat
+# timing's margin, allow. No wire changes. Its result, the eco_vt variant,
+# is the top's hand-off.
+TOP_VT_RESULTS := build/top/results/asap7/cancale_tex/eco_vt
+TOP_VT_SETTINGS := ECO_VT_HOLD_MARGIN=3 ECO_VT_SETUP_MARGIN=3 ECO_VT_INPUT_HOLD='slow:20 typical:15 fast:11'
+top-eco-vt: top-eco-trim
+	$(call staged,$(TOP_STAMPS)/eco_vt,flow/top/eco_vt.tcl $(TOP_FINAL_INPUTS) $(TOP_TILE_GDS),$(TOP_STAMPS)/eco_trim,$(TOP_SETTINGS) $(TOP_VT_SETTINGS),\
+	  mkdir -p $(TOP_VT_RESULTS) && cp $(TOP_TRIM_RESULTS)/5_route.sdc $(TOP_VT_RESULTS)/ && \
+	  $(TOP_ORFS) FLOW_VARIANT=eco_vt DONT_USE_CELLS='$(DONT_USE)' ECO_SOURCE=$(CURDIR)/$(TOP_TRIM_RESULTS) \
+	    $(TOP_THREE_CORNERS) $(TOP_VT_SETTINGS) RUN_SCRIPT=$(CURDIR)/flow/top/eco_vt.tcl RUN_LOG_NAME_STEM=eco_vt run && \
+	  $(TOP_ORFS) FLOW_VARIANT=eco_vt DONT_USE_CELLS='$(DONT_USE)' do-6_final.sdc do-6_report do-gds,cat flow/top/config.mk)
 
-TOP_HANDOFF_RESULTS := $(TOP_SLEW_RESULTS)
+TOP_HANDOFF_RESULTS := $(TOP_VT_RESULTS)
 
 # feed points of the chip grid for sign-off's drop analysis, from the straps
 top-power-sources: top-global-route flow/top/power_sources.py
@@ -202,6 +205,6 @@ top-picture: top-global-route
 
 # picture of the routed top from its merged hand-off GDS: the top cell's own
 # routing, without the supply mesh above M7
-top-final-picture: top-eco-slew flow/top/final_picture.py
+top-final-picture: top-eco-vt flow/top/final_picture.py
 	klayout -zz -r flow/top/final_picture.py -rd layout=$(TOP_HANDOFF_RESULTS)/6_final.gds \
 	  -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd out=$(TOP_HANDOFF_RESULTS)/routed.png
