@@ -341,12 +341,14 @@ Figures
 -------
 
 The figures below come from the closure build's second ECO (flow of commit
-``f0a0634``). The hand-off is its fifth attempt's eco_swap variant (flow
-of ``d015e29``), whose sign-off differs in these figures: setup -3.0 ps at
-SS on 3 endpoints, hold met at every corner (+5.0 ps at FF), port
-registers within 38.6 ps of the mean, no signal pin over the slew limit
-(worst 308.5 ps), clock-pin slew 41.5 ps at TT, and the same drop and power
-(runs/top_closure.rst).
+``f0a0634``). The hand-off is its sixth attempt's eco_vt variant (flow
+of ``fddd99a``), whose sign-off differs in these figures: setup -1.8 ps at
+SS on 5 endpoints, hold met at every corner (+7.0 ps at FF), port
+registers within 38.3 ps of the mean, no signal pin over the slew limit
+(worst 315.7 ps), clock-pin slew 40.7 ps at TT, and the same drop and power
+(runs/top_closure.rst). Its input data pins of the L1 return and span
+ports carry hold delay buffers, and 16 output registers a clock delay
+buffer of their own (``eco_trim_*`` cells).
 
 The table below is the only place where measured figures stand. Its runs
 are these.

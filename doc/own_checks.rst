@@ -535,9 +535,11 @@ Runs on the hand-off databases
 The results above come from the netlists that stood while the scripts were
 written. The runs below are on the hand-off databases: the tile's ECO
 variant (``build/tile/results/asap7/cancale_tile/eco``, commit ``58dc196``)
-and the top's eco_swap variant of the closure build's fifth attempt
-(``build/top/results/asap7/cancale_tex/eco_swap``, built by the flow of
-commit ``d015e29``), each run by its ``make own-...`` target. The top's
+and the top's eco_vt variant of the closure build's sixth attempt
+(``build/top/results/asap7/cancale_tex/eco_vt``, built by the flow of
+commit ``fddd99a``), each run by its ``make own-...`` target, except flat
+timing, which ran as ``scripts/flat_timing.py`` with the target's
+arguments and ``--threads 3 --jobs 1`` beside the sign-off run. The top's
 rows (scan, reset, flat timing, port skew, Vt share) were run on that
 variant; the tile-only rows (``own-scan-tile``, ``own-reset-tile``,
 ``own-loop-report``) are from their runs on the same tile databases for
@@ -548,35 +550,35 @@ target                 netlists                                        result
 =====================  ==============================================  =====================================
 ``own-scan-tile``      tile ECO ``6_final.v``                          pass, 2 chains of 1,871 flops, each
                                                                        inverting 1,871 times
-``own-scan-top``       top eco_swap and tile ECO ``6_final.v``         pass, 19 chains: 16 through the tiles
+``own-scan-top``       top eco_vt and tile ECO ``6_final.v``           pass, 19 chains: 16 through the tiles
                                                                        (1,871 flops), 2,538 and 2,539 flops
                                                                        on clk, 668 on pclk; 2,603 bits
                                                                        shifted through each
 ``own-reset-tile``     tile ECO ``6_final.v``                          pass, 4 of 4 control outputs unknown
                                                                        before reset, 200 samples, none
                                                                        unknown after
-``own-reset-top``      top eco_swap and tile ECO ``6_final.v``         pass, 6 of 6 control outputs unknown
+``own-reset-top``      top eco_vt and tile ECO ``6_final.v``           pass, 6 of 6 control outputs unknown
                                                                        before reset, 1,013 samples, none
                                                                        unknown after
 ``own-loop-report``    tile ECO ``6_final.v`` and                      pass, 71 loop registers, ten worst
                        ``6_final.spef``, SS                            paths +159.2 to +395.0 ps, depth 5 to
                                                                        14, no SLVT cell on them
-``own-flat-timing``    top eco_swap and tile ECO ``6_final.v``         **fail**: func SS hold -2.94 ps
-                       and ``6_final.spef``                            (``l1_ret_data[8]``), func FF hold
-                                                                       -4.53 ps (``l1_ret_data[510]``); setup
-                                                                       met (+11.46 ps at SS); shift met
-``own-port-skew``      top eco_swap ``6_final.odb`` and                pass, 492 filter-port registers
-                       ``6_final.spef``                                within 45.2 ps at SS, 37.8 ps at TT,
-                                                                       33.9 ps at FF (limit 80 ps)
-``own-vt-share``       tile ECO and top eco_swap ``6_final.v``         pass, 0.95% SLVT in the tile, 5.25%
-                                                                       (1,770 of 33,717) in the top
+``own-flat-timing``    top eco_vt and tile ECO ``6_final.v``           pass: func setup +13.55 ps at SS, hold
+                       and ``6_final.spef``                            +2.23 ps at SS (``l1_ret_data[17]``)
+                                                                       and +0.78 ps at FF (``span_data[35]``);
+                                                                       shift met
+``own-port-skew``      top eco_vt ``6_final.odb`` and                  pass, 492 filter-port registers
+                       ``6_final.spef``                                within 45.2 ps at SS, 38.0 ps at TT,
+                                                                       34.9 ps at FF (limit 80 ps)
+``own-vt-share``       tile ECO and top eco_vt ``6_final.v``           pass, 0.95% SLVT in the tile, 5.55%
+                                                                       (1,875 of 33,808) in the top
 =====================  ==============================================  =====================================
 
-The flat timing misses are the top's own input paths, whose budgets have
-no minimum delay; no path inside a tile or across a tile's edge is worse.
-The L1 return nets that the fifth attempt routed again out of the closed
-strips are faster, and the misses grew from -1.53 and -1.36 ps. Flat, with
-the tiles' netlists in place of their views, the top's setup paths behind
-``tex_ready`` read +11.46 ps where its sign-off reads -3.0 ps: the two
-count the input budget from different reference arrivals
-(runs/top_closure.rst).
+Flat timing missed input hold on the fifth attempt's hand-off by 2.94 ps
+at SS and 4.53 ps at FF; the top's last routed repair
+(``flow/top/eco_trim.tcl``) gave those input paths the margin that the flat
+reference needs (see above), and it now passes, with 0.78 ps of hold left
+at FF. Flat, with the tiles' netlists in place of their views, the top's
+setup paths behind ``tex_ready`` read +13.55 ps where its sign-off reads
+-1.80 ps: the two count the input budget from different reference
+arrivals (runs/top_closure.rst).

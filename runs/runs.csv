@@ -40,3 +40,8 @@ top_eco_fix_5a,top,second repair with clock leaf delays and strip nets routed ag
 top_eco_swap_5a,top,swaps on the first build (swap stage of d31e2ce; sign-off build/signoff_runs/top5: clocks failed with 17 port registers over the window),-7.1,-32.4,2.1,0,0,4841,
 top_eco_fix_5,top,second repair without delays on leaves that feed further clock buffers (second build of the fifth attempt; flow of d015e29; flow session at SS/TT/FF),-13.2,,5.0,,0,,
 top_eco_swap_5,top,swaps on the second build (fifth attempt's hand-off; flow of d015e29; sign-off build/signoff_runs/top6),-3.0,-3.7,5.0,0,0,4840,33717
+top_eco_trim_trial,top,last repair first trial (decisions without scan-input buffers; partial reroute stopped on DRT-1231 in the third iteration; full reroute; session of the top alone),-3.56,,6.7,,0,,
+top_eco_trim,top,last repair as built (flow of 4a8fab2; 16 register clock delays and 74 input hold delays; session of the top alone at SS/TT/FF),-0.99,-2.44,7.0,,0,,
+top_eco_trim2_stopped,top,second pass of the last repair with an 8 ps margin (flow of 4a8fab2; stopped in detailed routing; dropped),,,,,,,
+top_eco_slew,top,slew swaps on the last repair (first sign-off of the sixth attempt; flow of 0f68dff; sign-off build/signoff_runs/top7),-2.07,-9.97,7.0,0,0,4847,33808
+top_eco_vt,top,threshold-voltage swaps for slew and setup after the last repair (sixth attempt's hand-off; flow of fddd99a; sign-off build/signoff_runs/top8),-1.80,-4.47,7.0,0,0,4847,33808

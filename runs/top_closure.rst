@@ -565,70 +565,185 @@ kept):
   three ``l1_req_ready`` registers of the return router at -1.7 ps).
 
 So the stage now gives a scan input behind a short link its own hold
-buffer where a register's clock delay needs it, and runs a second time
-(``top-eco-trim2``) on the first pass's extraction with an 8 ps setup
-margin.
+buffer where a register's clock delay needs it.
+
+The stage as built (``make top-eco-trim`` at ``4a8fab2``, 12 threads, about
+55 minutes): 18 registers within 4 ps of setup at SS, 16 of them delayed
+(SLVT BUFx2) with 1 hold buffer on a scan input, 74 input hold delays, 1
+cell to LVT (``hold23372`` on ``tex_data[36]``'s input path), 91 cells
+added, none moved, the 156 changed nets routed from new guides and every
+other net from its own (14,143, 2,297, 1,656, 120, 21, 1, 1, 0 violations).
+A session of the top alone on its extraction read:
+
+- setup -0.99 ps at SS on 4 endpoints (TNS -2.44 ps; ``tex_data[421]``,
+  ``tex_data[299]``, ``tex_data[43]``, ``beat[487]``); the budgets'
+  reference register is ``route_tile[30][0]``, mean 507.85 ps at SS;
+- hold +19.2, +13.1 and +7.0 ps at SS, TT and FF; input hold +19.2, +18.6
+  and +11.7 ps;
+- one slew miss: ``eco_trim_hold_8/A`` at 343.5 ps at SS (limit 320 ps),
+  at the end of 113 um of wire (38 fF) from the BUFx2 port buffer
+  ``input419`` at the die's north edge; the L1 return net had been routed
+  again.
+
+A second pass of the stage on this extraction with an 8 ps margin
+(``top-eco-trim2``, 4a8fab2's flow) was stopped in detailed routing and
+dropped from the flow:
+
+- 140 registers within 8 ps; 89 delayed, with 5 scan-input hold buffers;
+  51 without a fit, 48 of them because a delay would take them out of the
+  port-register window (offsets 45 to 59 ps against 42), the two worst
+  (``tex_data[299]`` -0.7 ps, ``tex_data[43]`` -0.4 ps) among them: these
+  output registers are already clocked late, and their setup is short on
+  ``tex_ready``'s fan-out;
+- the fit reads the ten worst hold paths into each data pin, and
+  ``tex_ready``'s were not among them on 10 output registers, so their
+  input hold would have ended at 14.7 to 16.3 ps at SS, under the 20 ps
+  that flat timing needs. The weakness is in the stage's code (one pass)
+  and is listed.
+
+A stage of slew swaps (``flow/top/eco_slew.tcl`` at ``0f68dff``, no wire
+changes) then took the driver of each pin over its slew limit to SLVT:
+``input419`` to ``BUFx2_ASAP7_75t_SL``, which left no pin over its limit
+and setup and hold as they were. The header of ``flow/top/eco_trim.tcl`` was
+changed after the run (a comment); the stage's stamp was written again with
+``TOP_ORFS=true``, so its results are those of the run.
+
+First sign-off of the sixth attempt (eco_slew variant)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/cancale_tex.toml -j 12 --record`` on the eco_slew
+variant (``build/signoff_runs/top7``)::
+
+    SIGNOFF OPEN cancale_tex (not signed off): 28 passed; open: slack
+
+- **slack**: setup -2.07 ps at SS on 9 of 17,110 endpoints, TNS -9.97 ps,
+  worst ``tex_data[421]`` behind ``tex_ready``; setup at TT +65.9 ps, at FF
+  +96.4 ps. Sign-off's own reference register for the budgets is
+  ``u_request_arbiter.gen_queue[1].u_queue.gen_entry[0].u_entry.q[38]``,
+  late arrival 542.1 ps at SS, where the fifth attempt's was 539.1 ps: the
+  3 ps went to every ``tex_ready`` path. Hold +17.5, +13.1 and +7.0 ps at
+  SS, TT and FF (+14.4, +11.6 and +5.0 in the fifth attempt).
+- **clocks passes**: port registers within 38.3 ps of the 507.9 ps mean at
+  SS (limit 46.9 ps), clock-pin slew 40.7 ps at TT.
+- **electrical passes**: worst signal slew ``eco_trim_hold_8/A`` 315.7 ps
+  at SS (limit 320 ps), after the slew stage's swap.
+- DRC 0 in the deck's 202 windows, LVS, IR drop 1.89% (VSS) and 1.65%
+  (VDD), power 159.9 mW, the bench, gatesim, coverage, mutants, equiv and
+  goals pass.
+
+The project's own checks on the same databases (``make own-scan-top
+own-reset-top own-port-skew own-vt-share``, and ``scripts/flat_timing.py``
+with the arguments of ``make own-flat-timing`` and ``--threads 3 --jobs
+1``) passed: flat timing (func setup +13.55 ps at SS, hold +2.23 ps at SS
+and +0.78 ps at FF, shift met), scan shift, four-state reset, filter-port
+skew 45.2 ps at SS and Vt share 5.50% SLVT on the top.
+
+The worst endpoint, ``tex_data[421]``, ends in an OA211x2 and an AOI21x1
+in LVT (64 ps at SS): the swap stage had passed over it while it had
+margin, and the reroute took that margin.
+
+Threshold-voltage swaps after the last repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slew stage became ``flow/top/eco_vt.tcl`` (stage ``top-eco-vt``): the
+same slew pass, then the swap stage's setup pass (LVT cells of each path
+within 3 ps of setup at SS to SLVT, from the endpoint back), with hold
+through the cell kept at 3 ps and hold from input ports through it at the
+flat margins (20/15/11 ps). On the last repair's extraction: ``input419``
+to SLVT for slew, then 14 cells to SLVT in the first pass and none in the
+second (``tex_data[421]`` -1.0 to +9.6 ps, ``tex_data[43]`` -0.4 to
++10.5 ps, ``beat[487]``'s own flop -0.3 to +7.8 ps); the session then read
+setup -0.7 ps at SS, hold +19.2, +13.1 and +7.0 ps, no slew miss. The 22
+endpoints still within 3 ps have no LVT cell left on their worst path.
+
+Sign-off of the sixth attempt (eco_vt variant)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/cancale_tex.toml -j 12 --record`` on the eco_vt
+variant, built by the flow of ``fddd99a`` (``build/signoff_runs/top8``,
+figures in runs/signoff.csv)::
+
+    SIGNOFF OPEN cancale_tex (not signed off): 28 passed; open: slack
+
+- **slack**: setup -1.80 ps at SS on 5 of 17,110 endpoints, TNS -4.47 ps,
+  worst ``tex_data[299]`` (``tex_ready`` through ``place12557``,
+  ``_23902_``, ``place9825``, ``place9824``, ``place9816``, ``place9810``
+  and its AOI21, every cell SLVT), an output register clocked about 30 ps
+  after the mean; setup at TT +65.9 ps, at FF +96.4 ps. The reference
+  register is the same as in the first sign-off (542.1 ps). Hold +17.5,
+  +13.1 and +7.0 ps at SS, TT and FF.
+- **clocks passes**: port registers within 38.3 ps of the 507.9 ps mean at
+  SS (limit 46.9 ps), clock-pin slew 40.7 ps at TT.
+- **electrical passes**: worst signal slew ``eco_trim_hold_8/A`` 315.7 ps
+  at SS (limit 320 ps).
+- DRC 0 in the deck's 202 windows, LVS, IR drop 1.89% (VSS) and 1.65%
+  (VDD), power 159.9 mW, the bench, gatesim, coverage, mutants, equiv and
+  goals pass.
+
+The project's own checks on the same databases all pass (doc/own_checks.rst,
+*Runs on the hand-off databases*): flat timing (func setup +13.55 ps at SS,
+hold +2.23 ps at SS and +0.78 ps at FF, shift met), scan shift (19
+chains), four-state reset (1,013 samples, none unknown), filter-port skew
+45.2 ps at SS (limit 80) and Vt share 5.55% SLVT on the top (1,875 of
+33,808 cells). ``make handoff`` was run on the eco_vt variant.
+
 
 
 Results
 -------
 
-====================  =============  =============  =============  =============  =============  =============
-figure at SS          previous       closure,       closure,       third          fourth         fifth
-                      build          flow (routed,  sign-off       attempt,       attempt,       attempt,
-                      (sign-off)     base)          (eco)          sign-off       sign-off       sign-off
-                                                                   (eco)          (eco_swap)     (eco_swap)
-====================  =============  =============  =============  =============  =============  =============
-setup WNS             -15.3 ps       -13.2 ps       -19.3 ps       -19.6 ps       -13.5 ps       -3.0 ps
-setup endpoints,      105            -              13             51, -211 ps    81, -345.8 ps  3, -3.7 ps
+====================  =============  =============  =============  =============  =============  =============  =============
+figure at SS          previous       closure,       closure,       third          fourth         fifth          sixth
+                      build          flow (routed,  sign-off       attempt,       attempt,       attempt,       attempt,
+                      (sign-off)     base)          (eco)          sign-off       sign-off       sign-off       sign-off
+                                                                   (eco)          (eco_swap)     (eco_swap)     (eco_vt)
+====================  =============  =============  =============  =============  =============  =============  =============
+setup WNS             -15.3 ps       -13.2 ps       -19.3 ps       -19.6 ps       -13.5 ps       -3.0 ps        -1.8 ps
+setup endpoints,      105            -              13             51, -211 ps    81, -345.8 ps  3, -3.7 ps     5, -4.5 ps
 TNS
-hold WNS (worst       -6.7 ps (SS)   -15.7 ps       -14.2 ps (FF)  +7.2 ps (FF)   +4.9 ps (FF)   +5.0 ps (FF)
+hold WNS (worst       -6.7 ps (SS)   -15.7 ps       -14.2 ps (FF)  +7.2 ps (FF)   +4.9 ps (FF)   +5.0 ps (FF)   +7.0 ps (FF)
 corner)
-slew pins over        29             17             6              5              6              0
-port registers over   6 (50.3 ps)    -              22 (47.7 ps)   0 (38.8 ps)    0 (39.0 ps)    0 (38.6 ps)
-clock-pin slew, TT    53.0 ps        -              73.8 ps        73.7 ps        40.9 ps        41.5 ps
-L1 strip nets         342 (centred   0 (centred     -              22             22             0
+slew pins over        29             17             6              5              6              0              0
+port registers over   6 (50.3 ps)    -              22 (47.7 ps)   0 (38.8 ps)    0 (39.0 ps)    0 (38.6 ps)    0 (38.3 ps)
+clock-pin slew, TT    53.0 ps        -              73.8 ps        73.7 ps        40.9 ps        41.5 ps        40.7 ps
+L1 strip nets         342 (centred   0 (centred     -              22             22             0              -
                       count)         count)
-SLVT share            3.13%          -              5.06%          5.14%          5.32%          5.25%
-IR drop (VSS)         1.90%          -              1.89%          1.89%          1.89%          1.89%
-power at TT           159.4 mW       -              159.9 mW       159.9 mW       159.9 mW       159.9 mW
-DRC                   0              -              0              0              0              0
-====================  =============  =============  =============  =============  =============  =============
+SLVT share            3.13%          -              5.06%          5.14%          5.32%          5.25%          5.55%
+IR drop (VSS)         1.90%          -              1.89%          1.89%          1.89%          1.89%          1.89%
+power at TT           159.4 mW       -              159.9 mW       159.9 mW       159.9 mW       159.9 mW       159.9 mW
+DRC                   0              -              0              0              0              0              0
+====================  =============  =============  =============  =============  =============  =============  =============
 
 The second column reads the routed base with the flow's constraints in the
 ECO session (``as routed``). The L1 strip nets are counted by guide length
 (over 20 um of M3 or M5 guide inside a north channel or 3 um into a tile);
 the earlier count (``channel nets``) took only guides centred in a channel
 and read none for the eco variant, which holds 22 by this count; the fifth
-attempt's figure is the stage's own count after its global route. Five
-attempts have now reached sign-off with the top's slack class open (the
-first build, the closure build, its third ECO, the fourth and the fifth
-attempt); clocks closed in the fourth and electrical in the fifth. Slack
-stays in signoff/pending with the fifth attempt's figures, and its
-eco_swap variant is the hand-off.
+attempt's figure is the stage's own count after its global route; the
+sixth attempt's reroute was not counted. Six attempts have now reached
+sign-off with the top's slack class open (the first build, the closure
+build, its third ECO, the fourth, the fifth and the sixth attempt); clocks
+closed in the fourth, electrical in the fifth, and the project's flat
+timing in the sixth. Slack stays in signoff/pending with the sixth
+attempt's figures (-1.8 ps at SS on 5 endpoints; the fifth attempt's -3.0
+ps was on 3 endpoints with a smaller TNS, -3.7 ps), and its eco_vt variant
+is the hand-off.
 
 Next
 ----
 
-- Setup behind ``tex_ready`` (-3.0 ps at SS on 3 endpoints): the leaves
-  that feed the first ECO's output-register clock buffers got no delay.
-  The stage should weigh those buffers' registers as members of the leaf
-  (their window, hold and captures) rather than leave the leaf; in the first
-  build, where they were not weighed, three such leaves put 17 port
-  registers 52.4 ps after the mean. A trial of the stage's decisions with
-  those registers weighed as the leaf's own (not committed, not routed)
-  left the same 9 leaves: with the table delays, every such leaf would put
-  its further registers 47 to 61 ps after the mean, and ``clknet_leaf_41``
-  (``tex_data[349]``'s leaf) 55.7 ps with an SLVT buffer, where the first
-  build, which moved them unweighed, measured 42.0 ps. So the delay model
-  must take the branch's slew into account before weighing them can help:
-  on a branch that slews at 59 ps, an SLVT BUFx2 gained 2.5 ps where the
-  tables at 10 to 40 ps gave 16.
+- Setup behind ``tex_ready``: the output registers left short are clocked
+  late already (a clock delay would take them out of the port-register
+  window), and their data paths run through ``tex_ready``'s buffer tree
+  (``clone21977``, a BUFx12f at 53 ps, in front of ``tex_data[250]``'s
+  mux). The fan-out wants to be built by design before the clock tree, as
+  the output stage's plan asks, rather than mended by ECO. Each full
+  reroute moved the budgets' reference register's late arrival by 2 to 3
+  ps, so the repair's margin must hold that.
+- ``flow/top/eco_trim.tcl`` reads the ten worst hold paths into each data
+  pin when it weighs a register's clock delay, so a path from an input port
+  beyond those is not held to the input margin. One pass ran, and its
+  result meets flat timing, but the fit should read the ports' paths on
+  their own.
 - The first ECO's incremental global route still runs without
-  ``flow/top/fastroute.tcl``; the second repair now routes its strip nets
-  again (0 left), but the first ECO should read the settings before it
-  starts.
-- In the flow itself, the enable tree of the output register wants to be
-  built by design before the clock tree, so that no ECO has to mend it.
-- Flat timing misses hold on L1 return and span inputs by up to 4.53 ps
-  at FF; those input paths need hold margin at the top's repair.
+  ``flow/top/fastroute.tcl``.

@@ -12,7 +12,7 @@ two-level hard macro: eight identical tiles (`cancale_tile`, one 128 x 64
 
 ![routed top, 353.5 x 271.9 um, eight tiles around the spine](runs/top_routed.png)
 
-The picture is the top's hand-off GDS (eco_swap variant), drawn by
+The picture is the top's hand-off GDS (eco_vt variant), drawn by
 `flow/top/final_picture.py` (`make top-final-picture`): the top cell's own
 routing, M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7 teal, with the
 tiles as outlines. The thick teal columns over the tiles are the M7 supply
@@ -22,7 +22,7 @@ on their way down to the spine. The tile's own picture is
 
 The tile is signed off (`SIGNOFF PASS`). The top is routed, repaired and run
 through the whole sign-off, which it does not pass (`SIGNOFF OPEN`: setup
-misses by 3.0 ps at SS on 3 endpoints, every other check passes or does not
+misses by 1.8 ps at SS on 5 endpoints, every other check passes or does not
 apply), so the top is not signed off. The state is given below.
 
 ## Targets and results
@@ -30,9 +30,9 @@ apply), so the top is not signed off. The state is given below.
 Each figure names the run that made it. Tile sign-off figures are from
 `signoff run signoff/cancale_tile.toml -j 8 --record` on the tile's ECO
 variant at commit `58dc196`. Top figures are from the whole `signoff run
-signoff/cancale_tex.toml -j 12 --record` on the top's eco_swap variant, the
-closure build's fifth attempt, whose databases the flow of commit
-`d015e29` builds (logs in `build/signoff_runs/top6`), and from the
+signoff/cancale_tex.toml -j 12 --record` on the top's eco_vt variant, the
+closure build's sixth attempt, whose databases the flow of commit
+`fddd99a` builds (logs in `build/signoff_runs/top8`), and from the
 project's own checks on the same databases. Both runs are recorded in `runs/signoff.csv`. Earlier top figures
 come from the runs' records in `runs/`.
 
@@ -57,18 +57,18 @@ come from the runs' records in `runs/`.
 | SLVT share, tile | at most 32% of cells | 0.95% (311 of 32,726) | `scripts/vt_share.py` on the tile ECO netlist |
 | scan shift, tile | every chain shifts | 2 chains of 1,871 flops pass | `make own-scan-tile` |
 | four-state reset, tile | no control output unknown | pass on the routed netlist | `make own-reset-tile` |
-| top size | 30,000 cells ceiling | 19,457 synthesised (17,798 logic cells); 33,717 placed with taps and repair buffers | top sign-off; `make own-vt-share` |
+| top size | 30,000 cells ceiling | 19,457 synthesised (17,798 logic cells); 33,808 placed with taps and repair buffers | top sign-off; `make own-vt-share` |
 | die outline | 1.3 : 1 | 353.457 x 271.890 um die, core (1.080, 1.080) to (352.377, 270.810) um | runs/top_real_tile_placement.rst |
-| top clock tree | tiles balanced with the top | tile pins 267.9 to 268.6 ps, registers 537.8 ps mean, tile insertion 264.3 ps (SS, after the tree, late arrivals); 506.9 ps mean arrival at sign-off | runs/top_closure.rst; top sign-off |
-| top port registers | within 5% of the period of the mean arrival | 38.6 ps at SS (limit 46.9 ps) | top sign-off |
-| filter-port register skew | at most 80 ps | 45.2 ps at SS, 37.8 ps at TT, 33.9 ps at FF | `make own-port-skew` |
-| top setup and hold | met in both modes at SS, TT, FF | **miss**: setup -3.0 ps (func, SS, 3 endpoints behind `tex_ready`, TNS -3.7 ps; -13.5 ps on 81 in the fourth attempt); hold met (+14.4 ps at SS, +11.6 ps at TT, +5.0 ps at FF) | top sign-off |
-| top slew | 320 ps signals, 60 ps clock pins at TT | met: worst signal pin 308.5 ps at SS (6 pins over in the fourth attempt, 29 in the first build); clock pins worst 41.5 ps at TT | top sign-off |
-| flat timing across both levels | met | **miss**: hold -2.94 ps at SS and -4.53 ps at FF in func on L1 return and span input paths; setup met (+11.46 ps at SS); shift met | `make own-flat-timing` |
+| top clock tree | tiles balanced with the top | tile pins 267.9 to 268.6 ps, registers 537.8 ps mean, tile insertion 264.3 ps (SS, after the tree, late arrivals); 507.9 ps mean arrival at sign-off | runs/top_closure.rst; top sign-off |
+| top port registers | within 5% of the period of the mean arrival | 38.3 ps at SS (limit 46.9 ps) | top sign-off |
+| filter-port register skew | at most 80 ps | 45.2 ps at SS, 38.0 ps at TT, 34.9 ps at FF | `make own-port-skew` |
+| top setup and hold | met in both modes at SS, TT, FF | **miss**: setup -1.80 ps (func, SS, 5 endpoints behind `tex_ready`, TNS -4.47 ps; -3.0 ps on 3 in the fifth attempt, TNS -3.7 ps; -13.5 ps on 81 in the fourth); hold met (+17.5 ps at SS, +13.1 ps at TT, +7.0 ps at FF) | top sign-off |
+| top slew | 320 ps signals, 60 ps clock pins at TT | met: worst signal pin 315.7 ps at SS (6 pins over in the fourth attempt, 29 in the first build); clock pins worst 40.7 ps at TT | top sign-off |
+| flat timing across both levels | met | met: func setup +13.55 ps at SS, hold +2.23 ps at SS and +0.78 ps at FF on L1 return and span inputs (-2.94 and -4.53 ps in the fifth attempt); shift met | `scripts/flat_timing.py` with the arguments of `make own-flat-timing` |
 | top DRC, LVS, routing | clean | 0 DRC in the 202 of 1,008 windows that the deck ran on, LVS pass, 0 router violations | top sign-off |
-| static IR drop, top | at most 2% | 1.89% (VSS, 13.3 mV), 1.65% (VDD, 11.5 mV), at 159.9 mW | top sign-off |
-| top power | - | 159.9 mW at TT on `test=workload`, 142.1 mW of it in the tiles | top sign-off |
-| SLVT share, top | at most 32% of cells | 5.25% (1,770 of 33,717) | `make own-vt-share` |
+| static IR drop, top | at most 2% | 1.89% (VSS, 13.2 mV), 1.65% (VDD, 11.5 mV), at 159.9 mW | top sign-off |
+| top power | - | 159.9 mW at TT on `test=workload`, 142.0 mW of it in the tiles (the total less the top's own cells, 17.9 mW in the run's instance table) | top sign-off |
+| SLVT share, top | at most 32% of cells | 5.55% (1,875 of 33,808) | `make own-vt-share` |
 | scan shift, top | every chain shifts | 19 chains pass: 16 of 1,871 flops through the tiles, 2,538 and 2,539 on clk, 668 on pclk | `make own-scan-top` |
 | four-state reset, top | no control output unknown | pass on the routed netlists of both levels | `make own-reset-top` |
 
@@ -113,7 +113,7 @@ placed-design checks (endpoints, constraints, macros, supplies; cell legality
 is left to the full build) and the floorplan check, and runs `signoff
 --early` on the globally placed tile and on the top's synthesised netlist.
 The groups run side by side (`CI_JOBS`, 6). On this machine `.ci/run` (which calls `make ci`) took
-9.3 minutes on a clean clone of commit `d015e29` with an empty HOME and the
+8.0 minutes on a clean clone of commit `519018e` with an empty HOME and the
 default settings.
 
 The whole sign-off runs outside CI:
@@ -121,12 +121,15 @@ The whole sign-off runs outside CI:
     make signoff
 
 It builds the tile to its routed, ECO-repaired database and views
-(`make tile-views`), the top to GDS and through its three routed repair
-stages (`make top-eco`, `make top-eco-fix`, `make top-eco-swap`: the first
-ECO, the second repair judged on the first's extraction, and
-threshold-voltage swaps that change no wire), whose eco_swap variant is the
-top's hand-off, with its views (`make top-views TOP_TILE_VIEWS=placed`),
-runs `signoff run` on both levels (the top's reads the eco_swap variant),
+(`make tile-views`), the top to GDS and through its five routed repair
+stages (`make top-eco`, `make top-eco-fix`, `make top-eco-swap`,
+`make top-eco-trim`, `make top-eco-vt`: the first ECO, the second repair
+judged on the first's extraction, threshold-voltage swaps that change no
+wire, the last repair with clock delays on single registers and hold
+delays on input paths, and threshold-voltage swaps for slew and setup
+after it), whose eco_vt variant is the top's hand-off, with its views
+(`make top-views TOP_TILE_VIEWS=placed`), runs `signoff run` on both levels
+(the top's reads the eco_vt variant),
 and then the
 project's own checks, each also a target of its own: `own-scan-tile`,
 `own-scan-top`, `own-reset-tile`, `own-reset-top`, `own-flat-timing`,
@@ -165,8 +168,9 @@ slew (4 pins at TT) stay open after three attempts and are listed in
 (29 checks), and the top `SIGNOFF FAIL` on exactly those three checks, with
 27 passing, DRC and LVS among them. The hand-off has moved on since: the
 fourth attempt (flow of `d31e2ce`) closes the clock-pin slew, and the
-fifth (flow of `d015e29`) the signal slew, with setup at -3.0 ps; neither
-is released.
+fifth (flow of `d015e29`) the signal slew, with setup at -3.0 ps, and the
+sixth (flow of `fddd99a`) the project's flat timing, with setup at -1.8 ps;
+none of them is released.
 
 ## State
 
@@ -203,36 +207,49 @@ sizing rule that spares the driver's other loads, a delay buffer in front
 of the output register's clock leaves that are short of setup (within the
 port-register window and the hold margin), and a new global route of the
 22 L1 return nets that the first ECO had left in the closed strips; the swap
-stage slows those delay buffers to LVT where their leaf still misses. It
-gives `SIGNOFF OPEN`: 28 checks pass, DRC, LVS, IR drop, power, the bench,
-clocks (port registers within 38.6 ps of the mean, clock-pin slew 41.5 ps
-at TT), electrical (worst signal slew 308.5 ps at SS) and goals among them,
-hold is met at every corner; antenna does not apply (the kit has no antenna
-rules). Its eco_swap variant is the top's hand-off (runs/top_closure.rst,
-*Fifth attempt*).
+stage slows those delay buffers to LVT where their leaf still misses. The
+sixth attempt adds a last routed repair (`flow/top/eco_trim.tcl`): a BUFx2
+between a single output register and its clock leaf where the register is
+short of setup and its leaf could take no delay (16 registers), and a
+BUFx2 in front of data pins whose hold from an input port is short of the
+margin that the project's flat timing needs (74 pins), then a full
+detailed route; and threshold-voltage swaps (`flow/top/eco_vt.tcl`),
+which took the one port buffer left over its slew limit to SLVT and 14
+LVT cells on paths short of setup to SLVT. It gives `SIGNOFF OPEN`:
+28 checks pass, DRC, LVS, IR drop, power, the bench, clocks (port
+registers within 38.3 ps of the mean, clock-pin slew 40.7 ps at TT),
+electrical (worst signal slew 315.7 ps at SS) and goals among them, hold
+is met at every corner; antenna does not apply (the kit has no antenna
+rules). The project's flat timing of both levels now passes. Its eco_vt
+variant is the top's hand-off (runs/top_closure.rst, *Sixth attempt*).
 
 Open, each in `signoff/pending`:
 
-- the top's setup: -3.0 ps at SS on 3 endpoints behind `tex_ready`
-  (TNS -3.7 ps; -13.5 ps on 81 in the fourth attempt). Sign-off counts
-  input budgets from the late arrival of the register nearest the mean and
-  captures on the early one, so 5% of derate each way takes about 50 ps
-  from that window at SS (doc/plan.rst). The three endpoints sit on clock
-  leaves that also drive the first ECO's output-register clock buffers,
-  which the second repair leaves undelayed because it does not yet weigh
-  those buffers' registers;
-- flat timing across both levels: setup met (+11.46 ps at SS), hold
-  misses on L1 return and span inputs (-2.94 ps at SS, -4.53 ps at FF),
-  whose input budgets have no minimum delay; the L1 return nets routed
-  again out of the closed strips are faster than before (-1.53 ps);
-- so the top is not signed off. Five attempts have reached sign-off with
+- the top's setup: -1.80 ps at SS on 5 endpoints behind `tex_ready`
+  (TNS -4.47 ps; -3.0 ps on 3 in the fifth attempt, TNS -3.7 ps; -13.5 ps
+  on 81 in the fourth). Sign-off counts input budgets from the late arrival of the
+  register nearest the mean and captures on the early one, so 5% of derate
+  each way takes about 50 ps from that window at SS (doc/plan.rst). The
+  registers left short are clocked late already, so a clock delay would
+  take them out of the port-register window, and their data paths run
+  through `tex_ready`'s buffer tree with no LVT cell left on them; the
+  reference register moved with the
+  reroute (late arrival 539.1 ps at SS in the fifth attempt, 542.1 ps in
+  the sixth), which took 3 ps from every such path;
+- so the top is not signed off. Six attempts have reached sign-off with
   the slack class open (the first build, the closure build, its third ECO,
-  the fourth and the fifth attempt), so it stays listed with its best
-  figure; clocks closed in the fourth attempt and electrical in the fifth;
-  release 1.0 went ahead from the third attempt (see Release);
+  the fourth, the fifth and the sixth attempt), so it stays listed with its
+  best figure; clocks closed in the fourth attempt, electrical in the
+  fifth and the flat timing in the sixth; release 1.0 went ahead from the
+  third attempt (see Release);
+- the last repair weighs a register's clock delay on the ten worst hold
+  paths into each data pin, so a path from an input port beyond those is
+  not held to the flat-timing margin; a second pass of the stage was tried
+  and dropped for this and for the window (runs/top_closure.rst). Flat
+  timing passes with 0.78 ps of hold at FF;
 - one clean `make signoff` of both levels from an empty build folder has
   not been run in one go; the tile's figures come from its run at
-  `58dc196` and the top's from the closure build's fifth attempt;
+  `58dc196` and the top's from the closure build's sixth attempt;
 - the first build of the fifth attempt failed the clocks check (17 port
   registers 52.4 ps after the mean): its clock leaf delays moved registers
   behind further clock buffers that the stage had not weighed
@@ -245,7 +262,7 @@ Open, each in `signoff/pending`:
   carry hold buffers (runs/top_clock_tree.rst);
 - doc/integration.rst gives the figures of the closure build's second ECO
   (flow of `f0a0634`); the hand-off's own figures are those above (`make
-  handoff` was run on the fifth attempt's eco_swap variant);
+  handoff` was run on the sixth attempt's eco_vt variant);
 - the flow's own abstracts (`make top-views`, `make tile-views`) stop their
   obstructions at the extent of the block's shapes, so their outer edges
   are open by about a micron; `make handoff` widens them to the die. The
