@@ -113,7 +113,7 @@ placed-design checks (endpoints, constraints, macros, supplies; cell legality
 is left to the full build) and the floorplan check, and runs `signoff
 --early` on the globally placed tile and on the top's synthesised netlist.
 The groups run side by side (`CI_JOBS`, 6). On this machine `.ci/run` (which calls `make ci`) took
-8.0 minutes on a clean clone of commit `519018e` with an empty HOME and the
+8.6 minutes on a clean clone of commit `3ae6ca7` with an empty HOME and the
 default settings.
 
 The whole sign-off runs outside CI:
