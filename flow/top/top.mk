@@ -46,7 +46,7 @@ TOP_CTS_INPUTS := flow/top/clock_tree.tcl flow/top/cts_repair.tcl flow/top/tile_
 TOP_FINAL_INPUTS := flow/top/layer_rc.tcl flow/top/final_timing.tcl
 
 .PHONY: top-tile-views top-standin top-synth top-floorplan top-place top-global-route top-cts top-grt top-route \
-  top-final top-eco top-eco-fix top-eco-swap top-eco-trim top-eco-vt top-eco-skew top-views top-power-sources top-checks top-picture top-final-picture
+  top-final top-eco top-eco-fix top-eco-swap top-eco-trim top-eco-vt top-eco-skew top-eco-clock-vt top-eco-branch top-views top-power-sources top-checks top-picture top-final-picture
 
 TOP_STANDIN_WIDTH ?= 64
 TOP_STANDIN_HEIGHT ?= 81
@@ -86,10 +86,10 @@ top-route: top-grt
 # tiles' layout merged
 # hand-off views of the top, each corner in a session of its own
 TOP_VIEW_INPUTS := flow/common/abstract.tcl constraints/top/func.sdc
-top-views: top-eco-vt
-	$(call staged,$(TOP_STAMPS)/views,$(TOP_VIEW_INPUTS),$(TOP_STAMPS)/eco_vt,$(TOP_SETTINGS),\
+top-views: top-eco-branch
+	$(call staged,$(TOP_STAMPS)/views,$(TOP_VIEW_INPUTS),$(TOP_STAMPS)/eco_branch,$(TOP_SETTINGS),\
 	  for corner in slow typical fast; do \
-	    $(TOP_ORFS) FLOW_VARIANT=eco_vt TILE_LIB_TYPICAL=$(abspath $(TOP_TILE_DIR)/cancale_tile_typical.lib) DONT_USE_CELLS='$(DONT_USE)' \
+	    $(TOP_ORFS) FLOW_VARIANT=eco_branch TILE_LIB_TYPICAL=$(abspath $(TOP_TILE_DIR)/cancale_tile_typical.lib) DONT_USE_CELLS='$(DONT_USE)' \
 	      ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=6_final RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
 	      RUN_LOG_NAME_STEM=abstract_$$corner run || exit 1; \
 	  done)
@@ -202,7 +202,42 @@ top-eco-skew: top-eco-vt
 	    $(TOP_THREE_CORNERS) $(TOP_SKEW_SETTINGS) RUN_SCRIPT=$(CURDIR)/flow/top/eco_skew.tcl RUN_LOG_NAME_STEM=eco_skew run && \
 	  $(TOP_ORFS) FLOW_VARIANT=eco_skew DONT_USE_CELLS='$(DONT_USE)' do-6_final.sdc do-6_report do-gds,cat flow/top/config.mk)
 
-TOP_HANDOFF_RESULTS := $(TOP_VT_RESULTS)
+# Clock-buffer threshold-voltage swaps on the eco_vt top
+# (flow/top/eco_clock_vt.tcl), judged on its extraction at three corners:
+# the clock buffers above a register short of setup go one step slower
+# (SLVT to LVT, LVT to RVT), where hold, hold from input ports at the flat
+# timing's margin, launch setup, the port-register window and clock slew
+# allow. An RVT cell has the outline, pins and wiring of its LVT twin, so no
+# wire changes. The variant's libraries, layout and stream out take the RVT
+# cells in (TOP_RVT).
+TOP_CLOCK_VT_RESULTS := build/top/results/asap7/cancale_tex/eco_clock_vt
+TOP_RVT := ASAP7_USE_VT='LVT SLVT RVT'
+TOP_CLOCK_VT_SETTINGS := ECO_CLOCK_VT_SETUP_MARGIN=5 ECO_CLOCK_VT_HOLD_MARGIN=3 ECO_CLOCK_VT_WINDOW=42 \
+  ECO_CLOCK_VT_CLOCK_SLEW=50 ECO_CLOCK_VT_LEVELS=3 ECO_CLOCK_VT_INPUT_HOLD='slow:20 typical:15 fast:11'
+top-eco-clock-vt: top-eco-vt
+	$(call staged,$(TOP_STAMPS)/eco_clock_vt,flow/top/eco_clock_vt.tcl $(TOP_FINAL_INPUTS) $(TOP_TILE_GDS),$(TOP_STAMPS)/eco_vt,$(TOP_SETTINGS) $(TOP_CLOCK_VT_SETTINGS) $(TOP_RVT),\
+	  mkdir -p $(TOP_CLOCK_VT_RESULTS) && cp $(TOP_VT_RESULTS)/5_route.sdc $(TOP_CLOCK_VT_RESULTS)/ && \
+	  $(TOP_ORFS) FLOW_VARIANT=eco_clock_vt $(TOP_RVT) DONT_USE_CELLS='$(DONT_USE)' ECO_SOURCE=$(CURDIR)/$(TOP_VT_RESULTS) \
+	    $(TOP_THREE_CORNERS) $(TOP_CLOCK_VT_SETTINGS) RUN_SCRIPT=$(CURDIR)/flow/top/eco_clock_vt.tcl RUN_LOG_NAME_STEM=eco_clock_vt run && \
+	  $(TOP_ORFS) FLOW_VARIANT=eco_clock_vt $(TOP_RVT) DONT_USE_CELLS='$(DONT_USE)' do-6_final.sdc do-6_report do-gds,cat flow/top/config.mk)
+
+# Useful skew between the register tree's branches on the eco_vt top
+# (flow/top/eco_branch.tcl), judged on its extraction at three corners: a
+# clock buffer at the root of a branch goes to SLVT where the port budgets,
+# whose reference moves with the mean clock arrival, gain more than the
+# paths between registers lose, with hold and the port-register window
+# kept. No wire changes.
+TOP_BRANCH_RESULTS := build/top/results/asap7/cancale_tex/eco_branch
+TOP_BRANCH_SETTINGS := ECO_BRANCH_MIN_REGS=200 ECO_BRANCH_HOLD_MARGIN=3 ECO_BRANCH_WINDOW=44 \
+  ECO_BRANCH_PORTS='tex_ready tex_valid tex_data[*] l1_req_ready l1_ret_valid l1_ret_data[*] l1_req_valid l1_req_data[*] l1_ret_credit span_valid span_data[*] span_ready'
+top-eco-branch: top-eco-vt
+	$(call staged,$(TOP_STAMPS)/eco_branch,flow/top/eco_branch.tcl $(TOP_FINAL_INPUTS) $(TOP_TILE_GDS),$(TOP_STAMPS)/eco_vt,$(TOP_SETTINGS) $(TOP_BRANCH_SETTINGS),\
+	  mkdir -p $(TOP_BRANCH_RESULTS) && cp $(TOP_VT_RESULTS)/5_route.sdc $(TOP_BRANCH_RESULTS)/ && \
+	  $(TOP_ORFS) FLOW_VARIANT=eco_branch DONT_USE_CELLS='$(DONT_USE)' ECO_SOURCE=$(CURDIR)/$(TOP_VT_RESULTS) \
+	    $(TOP_THREE_CORNERS) $(TOP_BRANCH_SETTINGS) RUN_SCRIPT=$(CURDIR)/flow/top/eco_branch.tcl RUN_LOG_NAME_STEM=eco_branch run && \
+	  $(TOP_ORFS) FLOW_VARIANT=eco_branch DONT_USE_CELLS='$(DONT_USE)' do-6_final.sdc do-6_report do-gds,cat flow/top/config.mk)
+
+TOP_HANDOFF_RESULTS := $(TOP_BRANCH_RESULTS)
 
 # feed points of the chip grid for sign-off's drop analysis, from the straps
 top-power-sources: top-global-route flow/top/power_sources.py
@@ -227,6 +262,6 @@ top-picture: top-global-route
 
 # picture of the routed top from its merged hand-off GDS: the top cell's own
 # routing, without the supply mesh above M7
-top-final-picture: top-eco-vt flow/top/final_picture.py
+top-final-picture: top-eco-branch flow/top/final_picture.py
 	klayout -zz -r flow/top/final_picture.py -rd layout=$(TOP_HANDOFF_RESULTS)/6_final.gds \
 	  -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd out=$(TOP_HANDOFF_RESULTS)/routed.png
