@@ -13,8 +13,10 @@ from above on M9.
 The behaviour at the ports is specified in *cancale-tex interface*, and the
 targets and floorplan in *cancale-tex specification*. Measured figures stand
 once, in the table under Figures, and the sections below refer to its rows
-by name, so that a later closure run changes only that table. The block is
-not signed off yet, and its open items are listed there too.
+by name, so that a later closure run changes only that table. The table's
+runs are from the closure build's second ECO; the hand-off that gives
+``SIGNOFF PASS`` on both levels and its differences from the table are
+given under Figures.
 
 Hand-off views
 --------------
@@ -341,12 +343,15 @@ Figures
 -------
 
 The figures below come from the closure build's second ECO (flow of commit
-``f0a0634``). The hand-off is its sixth attempt's eco_vt variant (flow
-of ``fddd99a``), whose sign-off differs in these figures: setup -1.8 ps at
-SS on 5 endpoints, hold met at every corner (+7.0 ps at FF), port
-registers within 38.3 ps of the mean, no signal pin over the slew limit
-(worst 315.7 ps), clock-pin slew 40.7 ps at TT, and the same drop and power
-(runs/top_closure.rst). Its input data pins of the L1 return and span
+``f0a0634``). The hand-off is its eighth attempt's eco_branch variant
+(flow of ``7aa4567``), which gives ``SIGNOFF PASS`` and whose sign-off
+differs in these figures: setup +3.55 ps at SS, hold met at every corner
+(+7.0 ps at FF), port registers within 43.5 ps of the mean, no signal pin
+over the slew limit (worst 315.7 ps), clock-pin slew 40.7 ps at TT, and the
+same drop and power (runs/top_closure.rst). The main register branch's
+root buffer is SLVT, which clocks its 4,122 registers 6.4 ps earlier at SS
+than the output register's branch; the port budgets count from the mean
+that this sets. Its input data pins of the L1 return and span
 ports carry hold delay buffers, and 16 output registers a clock delay
 buffer of their own (``eco_trim_*`` cells).
 

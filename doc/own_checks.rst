@@ -535,11 +535,9 @@ Runs on the hand-off databases
 The results above come from the netlists that stood while the scripts were
 written. The runs below are on the hand-off databases: the tile's ECO
 variant (``build/tile/results/asap7/cancale_tile/eco``, commit ``58dc196``)
-and the top's eco_vt variant of the closure build's sixth attempt
-(``build/top/results/asap7/cancale_tex/eco_vt``, built by the flow of
-commit ``fddd99a``), each run by its ``make own-...`` target, except flat
-timing, which ran as ``scripts/flat_timing.py`` with the target's
-arguments and ``--threads 3 --jobs 1`` beside the sign-off run. The top's
+and the top's eco_branch variant of the closure build's eighth attempt
+(``build/top/results/asap7/cancale_tex/eco_branch``, built by the flow of
+commit ``7aa4567``), each run by its ``make own-...`` target. The top's
 rows (scan, reset, flat timing, port skew, Vt share) were run on that
 variant; the tile-only rows (``own-scan-tile``, ``own-reset-tile``,
 ``own-loop-report``) are from their runs on the same tile databases for
@@ -550,35 +548,38 @@ target                 netlists                                        result
 =====================  ==============================================  =====================================
 ``own-scan-tile``      tile ECO ``6_final.v``                          pass, 2 chains of 1,871 flops, each
                                                                        inverting 1,871 times
-``own-scan-top``       top eco_vt and tile ECO ``6_final.v``           pass, 19 chains: 16 through the tiles
+``own-scan-top``       top eco_branch, tile ECO ``6_final.v``          pass, 19 chains: 16 through the tiles
                                                                        (1,871 flops), 2,538 and 2,539 flops
                                                                        on clk, 668 on pclk; 2,603 bits
                                                                        shifted through each
 ``own-reset-tile``     tile ECO ``6_final.v``                          pass, 4 of 4 control outputs unknown
                                                                        before reset, 200 samples, none
                                                                        unknown after
-``own-reset-top``      top eco_vt and tile ECO ``6_final.v``           pass, 6 of 6 control outputs unknown
+``own-reset-top``      top eco_branch, tile ECO ``6_final.v``          pass, 6 of 6 control outputs unknown
                                                                        before reset, 1,013 samples, none
                                                                        unknown after
 ``own-loop-report``    tile ECO ``6_final.v`` and                      pass, 71 loop registers, ten worst
                        ``6_final.spef``, SS                            paths +159.2 to +395.0 ps, depth 5 to
                                                                        14, no SLVT cell on them
-``own-flat-timing``    top eco_vt and tile ECO ``6_final.v``           pass: func setup +13.55 ps at SS, hold
-                       and ``6_final.spef``                            +2.23 ps at SS (``l1_ret_data[17]``)
-                                                                       and +0.78 ps at FF (``span_data[35]``);
+``own-flat-timing``    top eco_branch, tile ECO ``6_final.v``          pass: func setup +7.49 ps at SS, hold
+                       and ``6_final.spef``                            +8.92 ps at SS (``l1_ret_data[17]``)
+                                                                       and +0.71 ps at FF (``tex_ready``);
                                                                        shift met
-``own-port-skew``      top eco_vt ``6_final.odb`` and                  pass, 492 filter-port registers
+``own-port-skew``      top eco_branch ``6_final.odb``,                 pass, 492 filter-port registers
                        ``6_final.spef``                                within 45.2 ps at SS, 38.0 ps at TT,
                                                                        34.9 ps at FF (limit 80 ps)
-``own-vt-share``       tile ECO and top eco_vt ``6_final.v``           pass, 0.95% SLVT in the tile, 5.55%
-                                                                       (1,875 of 33,808) in the top
+``own-vt-share``       tile ECO and top eco_branch ``6_final.v``       pass, 0.95% SLVT in the tile, 5.55%
+                                                                       (1,876 of 33,808) in the top
 =====================  ==============================================  =====================================
 
 Flat timing missed input hold on the fifth attempt's hand-off by 2.94 ps
 at SS and 4.53 ps at FF; the top's last routed repair
 (``flow/top/eco_trim.tcl``) gave those input paths the margin that the flat
-reference needs (see above), and it now passes, with 0.78 ps of hold left
-at FF. Flat, with the tiles' netlists in place of their views, the top's
-setup paths behind ``tex_ready`` read +13.55 ps where its sign-off reads
--1.80 ps: the two count the input budget from different reference
-arrivals (runs/top_closure.rst).
+reference needs (see above), and it has passed since, now with 0.71 ps of
+hold left at FF. The eighth attempt's branch skew moved the top's main
+branch 6.4 ps earlier at SS; flat, whose mean counts the tiles' registers
+too, that moved the budgets' reference by well under a picosecond, and the
+main branch's capture from the output register's branch now sets the
+flat setup (+7.49 ps). Flat, the top's setup paths behind ``tex_ready``
+read more than sign-off does (+3.55 ps): the two count the input budget
+from different reference arrivals (runs/top_closure.rst).

@@ -488,6 +488,17 @@ uncertainty and the flop's hold time, which is about 92 ps before the hold
 time at the late end. The arrivals that the current build reaches at the
 output register are given in its run record.
 
+Since both budgets and the window count from M, the other registers set M
+as much as the output register's own clock does. On the routed top the
+output register's 481 bits and 478 other registers hang on one branch of
+the register tree, and 4,122 registers on the main branch. The last routed stage
+(``flow/top/eco_branch.tcl``) takes the main branch's root buffer to SLVT,
+which clocks those registers 6.4 ps earlier at SS and M 5.3 ps earlier: d
+grows by 5.3 ps for every output register at once, ``tex_ready`` gains
+about 5 ps and the outputs lose as much, and the latest port register ends
+43.5 ps from M, inside the 46.9 ps window (run record *Top closure build*,
+section *Eighth attempt*).
+
 Scan
 ----
 

@@ -54,3 +54,11 @@ top_grt_promotion_probe,top,global route probe (M2 and M3 closed over the 21 net
 top8_drc_seed2,top,sign-off DRC alone on another draw of 202 windows (--seed 2; eco_vt variant; 0 violations),,,,,0,,
 top8_drc_seed3,top,sign-off DRC alone on another draw of 202 windows (--seed 3; eco_vt variant; 0 violations),,,,,0,,
 top8_drc_seed4,top,sign-off DRC alone on another draw of 202 windows (--seed 4; eco_vt variant; 0 violations),,,,,0,,
+top_eco_clock_vt_first_stopped,top,leaf clock buffers LVT to RVT first run (a slew unit error undid every swap; stopped at once),,,,,,,
+top_eco_clock_vt,top,leaf clock buffers LVT to RVT as built (eighth attempt; 12 swaps; flow's final report of the eco_clock_vt variant; hold from the stage's session; tex_data[170] left at +0.24 ps; not taken to sign-off; off the hand-off),0.24,0.00,4.54,,,,
+top_eco_branch_scan_stopped,top,branch skew first run (get_fanout from every input put all 5081 registers on port paths through scan_en; stopped at its start),,,,,,,
+top_eco_branch_reset_stopped,top,branch skew second run (port registers from every non-scan input: 2973 through the resets' test bypass; stopped at its start),,,,,,,
+top_eco_branch_root_stopped,top,branch skew third run (buffers in front of every register allowed; clkbuf_0_clk kept; the second round would have taken clkbuf_register_delay_0 for 0.58 ps; stopped),,,,,,,
+top_eco_branch,top,branch skew as built (eighth attempt's hand-off; flow of 7aa4567; clkbuf_0_clk to SLVT; the stage's figures with port paths moved by the mean's change; window 43.54 ps),4.55,,7.01,,,,33808
+top9,top,whole sign-off of the eco_branch variant (signoff run signoff/cancale_tex.toml -j 10 --record; SIGNOFF PASS with 29 checks; window 43.5 ps at SS; IR 1.89%; 159.9 mW),3.55,0.00,7.01,0,0,4847,33808
+top_flat_timing_eco_branch,top,project's flat timing of both levels on the eco_branch variant (make own-flat-timing; func setup +7.49 ps at SS; hold +8.92 ps at SS and +0.71 ps at FF; shift met),7.49,0.00,0.71,,,,

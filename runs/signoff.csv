@@ -17,8 +17,8 @@ cancale_tex,exceptions,19
 cancale_tex,hold_slack_ns,0.007006
 cancale_tex,max_delays_ns,0.938
 cancale_tex,period_ns,0.938
-cancale_tex,power_mw,159.947
-cancale_tex,setup_slack_ns,-0.001798
+cancale_tex,power_mw,159.949
+cancale_tex,setup_slack_ns,0.003548
 cancale_tex,synth_cells,19457
 cancale_tex,timed_endpoints,35387
 cancale_tex,wire_length_um,857610

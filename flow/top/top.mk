@@ -170,7 +170,8 @@ top-eco-trim: top-eco-swap
 # driver of a pin over its slew limit goes to SLVT, then the LVT cells on
 # paths short of setup, where hold, and hold from input ports at the flat
 # timing's margin, allow. No wire changes. Its result, the eco_vt variant,
-# is the top's hand-off.
+# was the sixth attempt's hand-off; the branch skew stage below starts
+# from it.
 TOP_VT_RESULTS := build/top/results/asap7/cancale_tex/eco_vt
 TOP_VT_SETTINGS := ECO_VT_HOLD_MARGIN=3 ECO_VT_SETUP_MARGIN=3 ECO_VT_INPUT_HOLD='slow:20 typical:15 fast:11'
 top-eco-vt: top-eco-trim
@@ -209,7 +210,10 @@ top-eco-skew: top-eco-vt
 # timing's margin, launch setup, the port-register window and clock slew
 # allow. An RVT cell has the outline, pins and wiring of its LVT twin, so no
 # wire changes. The variant's libraries, layout and stream out take the RVT
-# cells in (TOP_RVT).
+# cells in (TOP_RVT). Tried in the closure build's eighth attempt and kept
+# off the hand-off's path: the worst endpoint's leaf could not take the
+# swap within the port-register window (runs/top_closure.rst, *Eighth
+# attempt*).
 TOP_CLOCK_VT_RESULTS := build/top/results/asap7/cancale_tex/eco_clock_vt
 TOP_RVT := ASAP7_USE_VT='LVT SLVT RVT'
 TOP_CLOCK_VT_SETTINGS := ECO_CLOCK_VT_SETUP_MARGIN=5 ECO_CLOCK_VT_HOLD_MARGIN=3 ECO_CLOCK_VT_WINDOW=42 \
@@ -226,7 +230,8 @@ top-eco-clock-vt: top-eco-vt
 # clock buffer at the root of a branch goes to SLVT where the port budgets,
 # whose reference moves with the mean clock arrival, gain more than the
 # paths between registers lose, with hold and the port-register window
-# kept. No wire changes.
+# kept. No wire changes. Its result, the eco_branch variant, is the top's
+# hand-off (SIGNOFF PASS in the closure build's eighth attempt).
 TOP_BRANCH_RESULTS := build/top/results/asap7/cancale_tex/eco_branch
 TOP_BRANCH_SETTINGS := ECO_BRANCH_MIN_REGS=200 ECO_BRANCH_HOLD_MARGIN=3 ECO_BRANCH_WINDOW=44 \
   ECO_BRANCH_PORTS='tex_ready tex_valid tex_data[*] l1_req_ready l1_ret_valid l1_ret_data[*] l1_req_valid l1_req_data[*] l1_ret_credit span_valid span_data[*] span_ready'

@@ -12,7 +12,7 @@ two-level hard macro: eight identical tiles (`cancale_tile`, one 128 x 64
 
 ![routed top, 353.5 x 271.9 um, eight tiles around the spine](runs/top_routed.png)
 
-The picture is the top's hand-off GDS (eco_vt variant), drawn by
+The picture is the top's hand-off GDS (eco_branch variant), drawn by
 `flow/top/final_picture.py` (`make top-final-picture`): the top cell's own
 routing, M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7 teal, with the
 tiles as outlines. The thick teal columns over the tiles are the M7 supply
@@ -20,19 +20,20 @@ straps, and the thin ones over the two middle north tiles are the L1 buses
 on their way down to the spine. The tile's own picture is
 `runs/tile_routed.png`.
 
-The tile is signed off (`SIGNOFF PASS`). The top is routed, repaired and run
-through the whole sign-off, which it does not pass (`SIGNOFF OPEN`: setup
-misses by 1.8 ps at SS on 5 endpoints, every other check passes or does not
-apply), so the top is not signed off. The state is given below.
+Both levels give `SIGNOFF PASS`: the tile at commit `58dc196`, and the top
+on its hand-off (the eco_branch variant of the closure build's eighth
+attempt, built by the flow of commit `7aa4567`), with 29 checks passing and
+`signoff/pending` empty. One `make signoff` of both levels from an empty
+build folder has not been run in one go (see State).
 
 ## Targets and results
 
 Each figure names the run that made it. Tile sign-off figures are from
 `signoff run signoff/cancale_tile.toml -j 8 --record` on the tile's ECO
 variant at commit `58dc196`. Top figures are from the whole `signoff run
-signoff/cancale_tex.toml -j 12 --record` on the top's eco_vt variant, the
-closure build's sixth attempt, whose databases the flow of commit
-`fddd99a` builds (logs in `build/signoff_runs/top8`), and from the
+signoff/cancale_tex.toml -j 10 --record` on the top's eco_branch variant,
+the closure build's eighth attempt, whose databases the flow of commit
+`7aa4567` builds (logs in `build/signoff_runs/top9`), and from the
 project's own checks on the same databases. Both runs are recorded in `runs/signoff.csv`. Earlier top figures
 come from the runs' records in `runs/`.
 
@@ -59,16 +60,16 @@ come from the runs' records in `runs/`.
 | four-state reset, tile | no control output unknown | pass on the routed netlist | `make own-reset-tile` |
 | top size | 30,000 cells ceiling | 19,457 synthesised (17,798 logic cells); 33,808 placed with taps and repair buffers | top sign-off; `make own-vt-share` |
 | die outline | 1.3 : 1 | 353.457 x 271.890 um die, core (1.080, 1.080) to (352.377, 270.810) um | runs/top_real_tile_placement.rst |
-| top clock tree | tiles balanced with the top | tile pins 267.9 to 268.6 ps, registers 537.8 ps mean, tile insertion 264.3 ps (SS, after the tree, late arrivals); 507.9 ps mean arrival at sign-off | runs/top_closure.rst; top sign-off |
-| top port registers | within 5% of the period of the mean arrival | 38.3 ps at SS (limit 46.9 ps) | top sign-off |
+| top clock tree | tiles balanced with the top | tile pins 267.9 to 268.6 ps, registers 537.8 ps mean, tile insertion 264.3 ps (SS, after the tree, late arrivals); 502.6 ps mean arrival at sign-off, with the main branch 6.4 ps earlier than the output register's (branch skew) | runs/top_closure.rst; top sign-off |
+| top port registers | within 5% of the period of the mean arrival | 43.5 ps at SS, 36.8 ps at TT, 33.0 ps at FF (limit 46.9 ps) | top sign-off |
 | filter-port register skew | at most 80 ps | 45.2 ps at SS, 38.0 ps at TT, 34.9 ps at FF | `make own-port-skew` |
-| top setup and hold | met in both modes at SS, TT, FF | **miss**: setup -1.80 ps (func, SS, 5 endpoints behind `tex_ready`, TNS -4.47 ps; -3.0 ps on 3 in the fifth attempt, TNS -3.7 ps; -13.5 ps on 81 in the fourth); hold met (+17.5 ps at SS, +13.1 ps at TT, +7.0 ps at FF) | top sign-off |
+| top setup and hold | met in both modes at SS, TT, FF | met: setup +3.55 ps (func, SS, `tex_ready` to `tex_data[299]`; -1.80 ps on 5 endpoints in the sixth attempt), +70.1 ps at TT, +98.3 ps at FF; hold +19.0 ps at SS, +13.1 ps at TT, +7.0 ps at FF | top sign-off |
 | top slew | 320 ps signals, 60 ps clock pins at TT | met: worst signal pin 315.7 ps at SS (6 pins over in the fourth attempt, 29 in the first build); clock pins worst 40.7 ps at TT | top sign-off |
-| flat timing across both levels | met | met: func setup +13.55 ps at SS, hold +2.23 ps at SS and +0.78 ps at FF on L1 return and span inputs (-2.94 and -4.53 ps in the fifth attempt); shift met | `scripts/flat_timing.py` with the arguments of `make own-flat-timing` |
-| top DRC, LVS, routing | clean | 0 DRC in the 202 of 1,008 windows that the deck ran on, and 0 in each of three more draws of 202 (`--seed 2`, `3`, `4`), LVS pass, 0 router violations | top sign-off; `signoff run signoff/cancale_tex.toml --only drc --seed N` |
+| flat timing across both levels | met | met: func setup +7.49 ps at SS, hold +8.92 ps at SS and +0.71 ps at FF (`tex_ready` to `tex_data[197]`; -2.94 and -4.53 ps in the fifth attempt); shift met | `make own-flat-timing` |
+| top DRC, LVS, routing | clean | 0 DRC in the 202 of 1,008 windows that the deck ran on, LVS pass, 0 router violations; 0 in each of three more draws of 202 (`--seed 2`, `3`, `4`) on the sixth attempt's eco_vt variant, whose wires the eco_branch variant keeps | top sign-off; `signoff run signoff/cancale_tex.toml --only drc --seed N` |
 | static IR drop, top | at most 2% | 1.89% (VSS, 13.2 mV), 1.65% (VDD, 11.5 mV), at 159.9 mW | top sign-off |
 | top power | - | 159.9 mW at TT on `test=workload`, 142.0 mW of it in the tiles (the total less the top's own cells, 17.9 mW in the run's instance table) | top sign-off |
-| SLVT share, top | at most 32% of cells | 5.55% (1,875 of 33,808) | `make own-vt-share` |
+| SLVT share, top | at most 32% of cells | 5.55% (1,876 of 33,808) | `make own-vt-share` |
 | scan shift, top | every chain shifts | 19 chains pass: 16 of 1,871 flops through the tiles, 2,538 and 2,539 on clk, 668 on pclk | `make own-scan-top` |
 | four-state reset, top | no control output unknown | pass on the routed netlists of both levels | `make own-reset-top` |
 
@@ -121,16 +122,18 @@ The whole sign-off runs outside CI:
     make signoff
 
 It builds the tile to its routed, ECO-repaired database and views
-(`make tile-views`), the top to GDS and through its five routed repair
+(`make tile-views`), the top to GDS and through its six routed repair
 stages (`make top-eco`, `make top-eco-fix`, `make top-eco-swap`,
-`make top-eco-trim`, `make top-eco-vt`: the first ECO, the second repair
-judged on the first's extraction, threshold-voltage swaps that change no
-wire, the last repair with clock delays on single registers and hold
-delays on input paths, and threshold-voltage swaps for slew and setup
-after it), whose eco_vt variant is the top's hand-off (`make
-top-eco-skew`, a seventh stage, is not on this path), with its views
-(`make top-views TOP_TILE_VIEWS=placed`), runs `signoff run` on both levels
-(the top's reads the eco_vt variant),
+`make top-eco-trim`, `make top-eco-vt`, `make top-eco-branch`: the first
+ECO, the second repair judged on the first's extraction, threshold-voltage
+swaps that change no wire, the last repair with clock delays on single
+registers and hold delays on input paths, threshold-voltage swaps for slew
+and setup after it, and the branch skew, one clock buffer to SLVT that
+brings the main register branch and the port budgets' reference earlier),
+whose eco_branch variant is the top's hand-off (`make top-eco-skew` and
+`make top-eco-clock-vt`, two stages tried and not kept, are not on this
+path), with its views (`make top-views TOP_TILE_VIEWS=placed`), runs
+`signoff run` on both levels (the top's reads the eco_branch variant),
 and then the
 project's own checks, each also a target of its own: `own-scan-tile`,
 `own-scan-top`, `own-reset-tile`, `own-reset-top`, `own-flat-timing`,
@@ -162,16 +165,17 @@ tile takes about 3 minutes and the top 4.5.
 
 Release 1.0 is commit `2dbca4c` (runs/release_1_0.rst): the tile as signed
 off, and the top's hand-off from the closure build's third ECO, built by the
-flow of commit `9f6b6c3`. The top is **not signed off**. Its setup
-(-19.6 ps at SS behind `tex_ready`), signal slew (5 pins) and clock-pin
-slew (4 pins at TT) stay open after three attempts and are listed in
+flow of commit `9f6b6c3`. In that release the top is **not signed off**:
+its setup (-19.6 ps at SS behind `tex_ready`), signal slew (5 pins) and
+clock-pin slew (4 pins at TT) were open after three attempts and listed in
 `signoff/pending`. Under the release bars the tile gives `SIGNOFF PASS`
 (29 checks), and the top `SIGNOFF FAIL` on exactly those three checks, with
 27 passing, DRC and LVS among them. The hand-off has moved on since: the
 fourth attempt (flow of `d31e2ce`) closes the clock-pin slew, and the
-fifth (flow of `d015e29`) the signal slew, with setup at -3.0 ps, and the
-sixth (flow of `fddd99a`) the project's flat timing, with setup at -1.8 ps;
-none of them is released.
+fifth (flow of `d015e29`) the signal slew, with setup at -3.0 ps, the
+sixth (flow of `fddd99a`) the project's flat timing, with setup at -1.8 ps,
+and the eighth (flow of `7aa4567`) the setup, with `SIGNOFF PASS`; none of
+them is released.
 
 ## State
 
@@ -221,8 +225,8 @@ LVT cells on paths short of setup to SLVT. It gives `SIGNOFF OPEN`:
 registers within 38.3 ps of the mean, clock-pin slew 40.7 ps at TT),
 electrical (worst signal slew 315.7 ps at SS) and goals among them, hold
 is met at every corner; antenna does not apply (the kit has no antenna
-rules). The project's flat timing of both levels now passes. Its eco_vt
-variant is the top's hand-off (runs/top_closure.rst, *Sixth attempt*).
+rules). The project's flat timing of both levels now passes (runs/top_closure.rst,
+*Sixth attempt*).
 A seventh attempt tried two more routed stages from that variant and kept
 neither: clock pins of the registers short of setup moved to later leaves
 of the same tree (`flow/top/eco_skew.tcl`, `make top-eco-skew`, kept off the
@@ -233,38 +237,52 @@ load between branches; and wide wires on the slow nets, whose double width
 is not among the widths that the kit allows on M2 to M5 (runs/top_closure.rst,
 *Seventh attempt*).
 
-Open, each in `signoff/pending`:
+The eighth attempt closes the top. The budgets of `tex_ready` and the
+port-register window both count from the mean clock arrival of the top's
+registers, and the output register hangs on one branch of the register
+tree with 959 registers, the other 4,122 on the main branch. A last stage
+(`flow/top/eco_branch.tcl`, `make top-eco-branch`) swaps clock buffers to
+SLVT where the port paths, moved by the mean's change, gain and hold and the
+window allow, without changing a wire: it took the main branch's root
+buffer (`clkbuf_0_clk`), which clocks those registers 6.4 ps earlier and
+the mean 5.3 ps earlier at SS. The whole sign-off of its eco_branch variant
+gives `SIGNOFF PASS` with 29 checks (setup +3.55 ps at SS, hold +7.0 ps at
+FF, port registers within 43.5 ps of the mean), and every project check
+passes on it; it is the top's hand-off. A stage tried first, leaf clock
+buffers to RVT (`flow/top/eco_clock_vt.tcl`, `make top-eco-clock-vt`), left
+the worst endpoint short, since its leaf could take no delay within the
+window, and stays off the hand-off's path (runs/top_closure.rst, *Eighth
+attempt*).
 
-- the top's setup: -1.80 ps at SS on 5 endpoints behind `tex_ready`
-  (TNS -4.47 ps; -3.0 ps on 3 in the fifth attempt, TNS -3.7 ps; -13.5 ps
-  on 81 in the fourth). Sign-off counts input budgets from the late arrival of the
-  register nearest the mean and captures on the early one, so 5% of derate
-  each way takes about 50 ps from that window at SS (doc/plan.rst). The
-  registers left short are clocked late already, so a clock delay would
-  take them out of the port-register window, and their data paths run
-  through `tex_ready`'s buffer tree with no LVT cell left on them; the
-  reference register moved with the
-  reroute (late arrival 539.1 ps at SS in the fifth attempt, 542.1 ps in
-  the sixth), which took 3 ps from every such path;
-- so the top is not signed off. Six attempts have reached sign-off with
-  the slack class open (the first build, the closure build, its third ECO,
-  the fourth, the fifth and the sixth attempt), and a seventh did not reach
-  it, so it stays listed with its best figure; clocks closed in the fourth attempt, electrical in the
-  fifth and the flat timing in the sixth; release 1.0 went ahead from the
-  third attempt (see Release);
+Open (`signoff/pending` has no row left):
+
+- one clean `make signoff` of both levels from an empty build folder has
+  not been run in one go: the tile's sign-off is from its run at
+  `58dc196`, the top's from the eighth attempt's databases, built stage by
+  stage by the flow of `7aa4567` over earlier sessions (each stage rebuilt
+  when its inputs' content changed);
+- the top's margins are thin: setup +3.55 ps at SS behind `tex_ready`, and
+  the latest port register 3.4 ps inside the window, both measured from the
+  same mean; the `tex_ready` fan-out still runs on long M3 wires, and
+  building it by design before the clock tree is the next full build's fix
+  (runs/top_closure.rst, *Next*);
+- the flow's own final report of the eco_branch variant reads -0.72 ps of
+  setup, since the SDC that the stage writes names the budgets' reference
+  register as the constraints chose it before the swap; sign-off and the
+  project's checks read the constraints anew;
+- the branch skew stage counts 1,402 registers on the `clk` port paths
+  where sign-off's clocks check counts 1,390, and weighs the window on its
+  own count;
 - the last repair weighs a register's clock delay on the ten worst hold
   paths into each data pin, so a path from an input port beyond those is
   not held to the flat-timing margin; a second pass of the stage was tried
   and dropped for this and for the window (runs/top_closure.rst). Flat
-  timing passes with 0.78 ps of hold at FF;
+  timing passes with 0.71 ps of hold at FF;
 - a detailed reroute of only the changed nets of the top's routed database
   has not converged in any trial (257 to 274 M1 and 508 to 537 M2 spacing
   violations held, or DRT-1231), so each routed repair routes every signal
   net again, and each such reroute has moved setup on untouched paths by 3
   ps or more;
-- one clean `make signoff` of both levels from an empty build folder has
-  not been run in one go; the tile's figures come from its run at
-  `58dc196` and the top's from the closure build's sixth attempt;
 - the first build of the fifth attempt failed the clocks check (17 port
   registers 52.4 ps after the mean): its clock leaf delays moved registers
   behind further clock buffers that the stage had not weighed
@@ -280,7 +298,7 @@ Open, each in `signoff/pending`:
   carry hold buffers (runs/top_clock_tree.rst);
 - doc/integration.rst gives the figures of the closure build's second ECO
   (flow of `f0a0634`); the hand-off's own figures are those above (`make
-  handoff` was run on the sixth attempt's eco_vt variant);
+  handoff-top` was run on the eighth attempt's eco_branch variant);
 - the flow's own abstracts (`make top-views`, `make tile-views`) stop their
   obstructions at the extent of the block's shapes, so their outer edges
   are open by about a micron; `make handoff` widens them to the die. The
