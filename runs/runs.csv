@@ -62,3 +62,6 @@ top_eco_branch_root_stopped,top,branch skew third run (buffers in front of every
 top_eco_branch,top,branch skew as built (eighth attempt's hand-off; flow of 7aa4567; clkbuf_0_clk to SLVT; the stage's figures with port paths moved by the mean's change; window 43.54 ps),4.55,,7.01,,,,33808
 top9,top,whole sign-off of the eco_branch variant (signoff run signoff/cancale_tex.toml -j 10 --record; SIGNOFF PASS with 29 checks; window 43.5 ps at SS; IR 1.89%; 159.9 mW),3.55,0.00,7.01,0,0,4847,33808
 top_flat_timing_eco_branch,top,project's flat timing of both levels on the eco_branch variant (make own-flat-timing; func setup +7.49 ps at SS; hold +8.92 ps at SS and +0.71 ps at FF; shift met),7.49,0.00,0.71,,,,
+top9_drc_seed2,top,sign-off DRC alone on another draw of 202 windows (--seed 2; eco_branch variant; 0 violations),,,,,0,,
+release_1_1_tile,tile,release bars at ac06d76 (signoff run signoff/cancale_tile.toml --release -j 6; SIGNOFF PASS with 29 checks),,,,,0,,
+release_1_1_top,top,release bars at ac06d76 on the eco_branch variant (signoff run signoff/cancale_tex.toml --release -j 7; SIGNOFF PASS with 30 checks),3.55,0.00,7.01,0,0,4847,33808

@@ -66,7 +66,7 @@ come from the runs' records in `runs/`.
 | top setup and hold | met in both modes at SS, TT, FF | met: setup +3.55 ps (func, SS, `tex_ready` to `tex_data[299]`; -1.80 ps on 5 endpoints in the sixth attempt), +70.1 ps at TT, +98.3 ps at FF; hold +19.0 ps at SS, +13.1 ps at TT, +7.0 ps at FF | top sign-off |
 | top slew | 320 ps signals, 60 ps clock pins at TT | met: worst signal pin 315.7 ps at SS (6 pins over in the fourth attempt, 29 in the first build); clock pins worst 40.7 ps at TT | top sign-off |
 | flat timing across both levels | met | met: func setup +7.49 ps at SS, hold +8.92 ps at SS and +0.71 ps at FF (`tex_ready` to `tex_data[197]`; -2.94 and -4.53 ps in the fifth attempt); shift met | `make own-flat-timing` |
-| top DRC, LVS, routing | clean | 0 DRC in the 202 of 1,008 windows that the deck ran on, LVS pass, 0 router violations; 0 in each of three more draws of 202 (`--seed 2`, `3`, `4`) on the sixth attempt's eco_vt variant, whose wires the eco_branch variant keeps | top sign-off; `signoff run signoff/cancale_tex.toml --only drc --seed N` |
+| top DRC, LVS, routing | clean | 0 DRC in the 202 of 1,008 windows that the deck ran on, LVS pass, 0 router violations; 0 in the `--seed 2` draw of 202 on the eco_branch variant, and 0 in each of three draws (`--seed 2`, `3`, `4`) on the sixth attempt's eco_vt variant, whose wires the eco_branch variant keeps | top sign-off; `signoff run signoff/cancale_tex.toml --only drc --seed N` |
 | static IR drop, top | at most 2% | 1.89% (VSS, 13.2 mV), 1.65% (VDD, 11.5 mV), at 159.9 mW | top sign-off |
 | top power | - | 159.9 mW at TT on `test=workload`, 142.0 mW of it in the tiles (the total less the top's own cells, 17.9 mW in the run's instance table) | top sign-off |
 | SLVT share, top | at most 32% of cells | 5.55% (1,876 of 33,808) | `make own-vt-share` |
@@ -114,7 +114,7 @@ placed-design checks (endpoints, constraints, macros, supplies; cell legality
 is left to the full build) and the floorplan check, and runs `signoff
 --early` on the globally placed tile and on the top's synthesised netlist.
 The groups run side by side (`CI_JOBS`, 6). On this machine `.ci/run` (which calls `make ci`) took
-8.7 minutes on a clean clone of commit `4893525` with an empty HOME and the
+8.6 minutes on a clean clone of commit `ac06d76` with an empty HOME and the
 default settings.
 
 The whole sign-off runs outside CI:
@@ -163,6 +163,15 @@ tile takes about 3 minutes and the top 4.5.
 
 ## Release
 
+Release 1.1 is commit `ac06d76` (runs/release_1_1.rst): the tile as signed
+off, and the top's hand-off from the closure build's eighth attempt (the
+eco_branch variant), built by the flow of commit `7aa4567`. Under the
+release bars (`signoff run signoff/NAME.toml --release`) both levels give
+`SIGNOFF PASS`: the tile with 29 checks, the top with 30, and
+`signoff/pending` has no row. Its figures are those of the target table
+above; one `make signoff` of both levels from an empty build folder in one
+go was not part of it.
+
 Release 1.0 is commit `2dbca4c` (runs/release_1_0.rst): the tile as signed
 off, and the top's hand-off from the closure build's third ECO, built by the
 flow of commit `9f6b6c3`. In that release the top is **not signed off**:
@@ -174,8 +183,8 @@ clock-pin slew (4 pins at TT) were open after three attempts and listed in
 fourth attempt (flow of `d31e2ce`) closes the clock-pin slew, and the
 fifth (flow of `d015e29`) the signal slew, with setup at -3.0 ps, the
 sixth (flow of `fddd99a`) the project's flat timing, with setup at -1.8 ps,
-and the eighth (flow of `7aa4567`) the setup, with `SIGNOFF PASS`; none of
-them is released.
+and the eighth (flow of `7aa4567`) the setup, with `SIGNOFF PASS`; the
+fourth to the sixth are not released, and the eighth is release 1.1.
 
 ## State
 
@@ -288,8 +297,10 @@ Open (`signoff/pending` has no row left):
   behind further clock buffers that the stage had not weighed
   (runs/top_closure.rst);
 - the top's DRC runs, as the sign-off deck does, on 202 of the die's 1,008
-  windows; three more draws (`signoff run signoff/cancale_tex.toml --only
-  drc --seed N` for N = 2, 3 and 4 on the eco_vt variant, logs in
+  windows; more draws (`signoff run signoff/cancale_tex.toml --only drc
+  --seed N`: N = 2 on the eco_branch variant, logs in
+  `build/signoff_runs/top9_drc_seed2`; N = 2, 3 and 4 on the eco_vt
+  variant, whose wires the eco_branch variant keeps, logs in
   `build/signoff_runs/top8_drc_seedN`) found 0 violations each, but their
   overlap was not counted and no draw covers the whole die;
 - survivors 4, 24 and 90 of the mutant draw, which change nothing that the
