@@ -15,12 +15,14 @@ commit:
 command                                                     verdict
 ==========================================================  ===================================================
 ``signoff run signoff/cancale_tile.toml --release -j 6``    ``SIGNOFF PASS cancale_tile: 29 passed; not
-(``build/signoff_runs/release_1_1_tile``)                   applicable: frozen, antenna, rebuilt, levels,
+                                                            applicable: frozen, antenna, rebuilt, levels,
                                                             goals``
 ``signoff run signoff/cancale_tex.toml --release -j 7``     ``SIGNOFF PASS cancale_tex: 30 passed; not
                                                             applicable: frozen, antenna, rebuilt, faults``
-(``build/signoff_runs/release_1_1_top``)
 ==========================================================  ===================================================
+
+Their logs are in ``build/signoff_runs/release_1_1_tile`` and
+``build/signoff_runs/release_1_1_top``.
 
 The release's figures are those of the README's target table: for the top,
 setup +3.55 ps at SS (``tex_ready`` to ``tex_data[299]``), hold +19.0,
