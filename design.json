@@ -81,7 +81,7 @@
       "+test=reset_apb +seed=1 +apb_first_access",
       "+test=reset_both +seed=1 +verilator+rand+reset+2 +verilator+seed+7 +apb_first_access",
       "+test=random +seed=1",
-      "+test=reset_core +seed=2"
+      "+test=ctrl_reset +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

@@ -170,19 +170,62 @@ run                         case          purpose
                                           than the sixth ``pclk`` edge after
                                           ``rst_n`` rises (two synchroniser
                                           edges and three waiting cycles)
+``test=ctrl_reset``         reset_core    a ``CTRL`` write whose setup edge
+                                          meets the fall of ``rst_n``: before
+                                          the case, COMMIT = 1 and COMMIT = 0
+                                          with ``rst_n`` falling 0.3 to 9.7 ns
+                                          before that edge or after it, ten
+                                          offsets; in the case, the commit of
+                                          the third core reset at a random
+                                          one of them, in mid-traffic
 ``test=reset_apb``          reset_apb     APB reset alone in mid-traffic, and
                                           in three commit transfers, at a
                                           random point of the first, second
                                           and last third
 ``test=reset_both``         reset_both    both resets, random start state
 ``test=random``             random        random spans, formats and layouts
+``test=tile_kind3``         none          a tile of its own, driven at its
+                                          ports from a random start: an entry
+                                          of kind 3 between two equal spans
 ==========================  ============  =====================================
 
-Every run checks, in every cycle, that no control output is unknown after
-reset, that no line returns without a credit, that ``l1_req_valid``,
-``l1_ret_credit``, ``span_ready`` and ``tex_valid`` are low during a core
-reset, and that a presented beat is held until it is taken. Each run ends
-with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog.
+The top's sign-off runs every row but ``test=tile_kind3``, which the tile's
+sign-off runs with ``test=workload`` (``designs/cancale_tile.json``).
+``test=ctrl_reset`` plays the reset_core case with seed 2 and every other
+segment as ``test=reset_core`` does, so it is also that case's second seed.
+
+In ``test=ctrl_reset``, ``rst_n`` falls in the ``pclk`` cycle before the
+setup edge of the write or in the cycle after it, stays low for 40 ns or
+longer, and rises at least 1 ns from any ``pclk`` edge. The write must never
+complete while ``rst_n`` is low, and must complete at exactly the seventh
+``pclk`` edge after ``rst_n`` rises. After a write of COMMIT = 1, STATUS
+must read COMMIT_BUSY as 1 and later as 0, with DEFAULTS at 0, and in the
+case the segment's beats must equal ``beats.hex``, which the model gives for
+the committed set. A write of COMMIT = 0 must leave COMMIT_BUSY at 0 and
+DEFAULTS at 1.
+
+In ``test=tile_kind3`` the testbench holds the design idle and drives a
+second ``cancale_tile`` (``u_single_tile``, LANES = 2) whose clock runs in
+this run alone. A line responder and a pixel sink of the testbench stand in
+for the top at the tile's ports and keep to its credits. Every flop starts
+at a random value (``+verilator+rand+reset+2``). The tile shares ``rst_n``
+with the design, which is held low for the first 40 ns and released just
+after a ``clk`` edge. The tile then gets, each against a dispatch credit,
+a kind 0 entry (x 0, y 0, length 16, N 8, packed 8-bit, linear, surface 0),
+an entry of kind 3 with a random non-zero payload, and the first entry
+again. The responder answers both spans' requests with the
+same random line. Both spans must give the eight pairs that the default
+matrix gives for the line's samples, computed in the testbench from
+:doc:`interface`, with ``pix_last`` on the eighth. The kind 3 entry must
+return its dispatch credit before the second span is sent, and nothing more
+may come out.
+
+Every run but ``test=tile_kind3`` checks, in every cycle, that no control
+output is unknown after reset, that no line returns without a credit, that
+``l1_req_valid``, ``l1_ret_credit``, ``span_ready`` and ``tex_valid`` are
+low during a core reset, and that a presented beat is held until it is
+taken. Each run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a
+watchdog.
 
 Reset sweep
 -----------
@@ -311,6 +354,9 @@ These parts of the specification are tested only in part:
 - In the reset_both sweep, the beats of the segment before segment 4 have
   all been taken at most of the later offsets (91 of 145 runs), so that cut
   is not in mid-traffic there.
+- The tile of ``test=tile_kind3`` has LANES = 2 only, because a bench may
+  not override the parameters of the design that it tests, and the tile's
+  bench tests ``cancale_tile``.
 - Resets longer than the minimum are in the CI runs only, and the sweep
   runs on RTL only. The sign-off's gate-level check repeats the CI runs on
   the netlists, not the sweep.

@@ -92,6 +92,50 @@ module cancale_tex_tb;
     .ret_credit (l1_ret_credit)
   );
 
+  // single tile, driven at its own ports in test=tile_kind3
+  // Its clock runs in that test alone, so the other runs do not pay for it.
+  // It shares rst_n, which that test releases just after a clk edge.
+  bit           single_enable = 0;
+  logic         single_clk;
+  logic [1:0]   single_scan_out;
+  logic         single_disp_valid;
+  logic [169:0] single_disp_data;
+  logic         single_disp_credit;
+  logic         single_req_valid;
+  logic [44:0]  single_req_data;
+  logic         single_req_credit;
+  logic         single_ret_valid;
+  logic [511:0] single_ret_data;
+  logic         single_ret_free;
+  logic         single_pix_valid;
+  logic         single_pix_last;
+  logic [59:0]  single_pix_data;
+  logic         single_pix_credit;
+
+  assign single_clk = clk & single_enable;
+
+  cancale_tile u_single_tile (
+    .clk         (single_clk),
+    .rst_n       (rst_n),
+    .test_mode   (1'b0),
+    .scan_en     (1'b0),
+    .scan_in     (2'b00),
+    .scan_out    (single_scan_out),
+    .disp_valid  (single_disp_valid),
+    .disp_data   (single_disp_data),
+    .disp_credit (single_disp_credit),
+    .req_valid   (single_req_valid),
+    .req_data    (single_req_data),
+    .req_credit  (single_req_credit),
+    .ret_valid   (single_ret_valid),
+    .ret_data    (single_ret_data),
+    .ret_free    (single_ret_free),
+    .pix_valid   (single_pix_valid),
+    .pix_last    (single_pix_last),
+    .pix_data    (single_pix_data),
+    .pix_credit  (single_pix_credit)
+  );
+
   // run settings
   string test_name = "";
   string case_dir = "";
@@ -106,6 +150,7 @@ module cancale_tex_tb;
   bit    throughput_figures = 0;
   bit    throughput_check = 0;
   bit    latency_figures = 0;
+  bit    ctrl_reset_test = 0;
   int    max_cycles = 200000;
 
   // reset sweep over the commit transfer, run outside CI
@@ -597,6 +642,102 @@ module cancale_tex_tb;
     read_status(0, value, completed);
   endtask
 
+  // core reset placed against the setup edge of a CTRL write
+  // Negative offsets put the fall of rst_n in the pclk cycle before the setup
+  // edge, positive ones between the setup edge and the access edge.
+  real ctrl_reset_offsets [0:9] = '{-9.7, -7.3, -5.1, -2.6, -0.3, 0.3, 2.6, 5.1, 7.3, 9.7};
+  real ctrl_reset_fall_target = 0.0;
+  real ctrl_reset_fall_time = 0.0;
+  real ctrl_reset_release_time = 0.0;
+  int  ctrl_reset_segment = 0;
+  bit  ctrl_reset_placed = 0;
+
+  // a release on a pclk edge would cost the write one more edge
+  function automatic bit release_clear_of_edges(input real at);
+    real clk_phase;
+    real pclk_phase;
+    clk_phase = at - (period_ns / 2.0) * $floor(at / (period_ns / 2.0));
+    pclk_phase = at - PCLK_PHASE_NS - PCLK_PERIOD_NS * $floor((at - PCLK_PHASE_NS) / PCLK_PERIOD_NS);
+    return clk_phase > 0.1 && clk_phase < period_ns / 2.0 - 0.1 && pclk_phase > 1.0 && pclk_phase < PCLK_PERIOD_NS - 1.0;
+  endfunction
+
+  task automatic ctrl_write_across_reset(input logic [31:0] data, input real offset, input int segment);
+    logic [31:0] unused_data;
+    logic [31:0] value;
+    bit error_response;
+    bit completed;
+    int wait_cycles;
+    real fall_offset;
+    real completion_time;
+
+    @(posedge pclk);
+    ctrl_reset_fall_target = $realtime + PCLK_PERIOD_NS + offset;
+    ctrl_reset_segment = segment;
+    ctrl_reset_placed = 0;
+    fork
+      begin
+        real length;
+        #(ctrl_reset_fall_target - $realtime);
+        assert_resets(1, 0, ctrl_reset_segment);
+        ctrl_reset_fall_time = $realtime;
+        length = reset_length_ns(1);
+        while (!release_clear_of_edges(ctrl_reset_fall_time + length)) length += 0.1;
+        ctrl_reset_release_time = ctrl_reset_fall_time + length;
+        ctrl_reset_placed = 1;
+        release_core_after(length);
+      end
+    join_none
+
+    // setup phase sampled by the next pclk edge
+    #(APB_SKEW_NS);
+    apb_edge_time = $realtime;
+    apb_access(1'b1, CTRL, data, unused_data, error_response, completed, wait_cycles);
+    completion_time = apb_setup_time + real'(wait_cycles + 1) * PCLK_PERIOD_NS;
+    fall_offset = ctrl_reset_fall_time - apb_setup_time;
+    if (!completed) fail("CTRL write across a core reset did not complete");
+    if (!ctrl_reset_placed || (offset < 0.0) != (fall_offset < 0.0) || fall_offset < -PCLK_PERIOD_NS ||
+        fall_offset > PCLK_PERIOD_NS) begin
+      fail($sformatf("rst_n fell %0.2f ns from the setup edge of the CTRL write, asked for %0.2f ns", fall_offset, offset));
+    end
+    if (completion_time < ctrl_reset_release_time) begin
+      fail($sformatf("CTRL write of %0d (rst_n fell %0.2f ns from setup) completed in reset, at pclk edge %0d after setup",
+                     data, fall_offset, wait_cycles + 1));
+      wait (rst_n === 1'b1);
+    end else if (pclk_edges - core_release_edge != 7) begin
+      fail($sformatf("CTRL write of %0d (rst_n fell %0.2f ns from setup) completed at pclk edge %0d after the release, not 7",
+                     data, fall_offset, pclk_edges - core_release_edge));
+    end
+    $display("CTRL write of %0d: rst_n fell %0.2f ns from setup, rose %0.1f ns later, completed at pclk edge %0d after setup",
+             data, fall_offset, ctrl_reset_release_time - ctrl_reset_fall_time, wait_cycles + 1);
+
+    // the held commit is carried out, and a write of 0 does nothing
+    if (data[0]) begin
+      wait_commit_done(0);
+      defaults_expected = 0;
+    end
+    read_status(0, value, completed);
+  endtask
+
+  // COMMIT = 1 and COMMIT = 0 at every offset, with the shadow at its defaults
+  task automatic ctrl_reset_placements();
+    for (int data = 1; data >= 0; data--) begin
+      for (int p = 0; p < 10; p++) begin
+        repeat (8) @(posedge pclk);
+        ctrl_write_across_reset(32'(data), ctrl_reset_offsets[p], 0);
+      end
+    end
+  endtask
+
+  // the segment's own commit, with the reset at a random one of the offsets
+  task automatic commit_across_core_reset(input int segment);
+    real offset;
+    if (!written_ahead[segment]) write_registers(segment);
+    offset = ctrl_reset_offsets[random_range(0, 9)];
+    $display("segment %0d: core reset %0.1f ns from the setup edge of its CTRL write, at beat %0d", segment, offset,
+             beat_index);
+    ctrl_write_across_reset(32'h1, offset, segment);
+  endtask
+
   // APB reset within the commit transfer, its offset from the CTRL write swept over the handshake
   task automatic cut_commit(input int segment);
     bit completed;
@@ -646,8 +787,15 @@ module cancale_tex_tb;
     return segments[segment][34] && (segments[segment][35] || (segments[segment][32] && !segments[segment][33]));
   endfunction
 
+  // a commit that a core reset meets in test=ctrl_reset is written ahead too, so the reset lands in mid-traffic
+  function automatic bit commit_meets_reset(input int segment);
+    return ctrl_reset_test && segments[segment][32] && !segments[segment][33] && segments[segment][34] &&
+           !segments[segment][35];
+  endfunction
+
   task automatic offer_segment_spans(input int segment);
-    if (sweep && segment + 1 < segment_count && sweep_cut(segment + 1) && writes_ahead(segment + 1)) begin
+    if (segment + 1 < segment_count && (sweep_cut(segment + 1) || commit_meets_reset(segment + 1)) &&
+        writes_ahead(segment + 1)) begin
       write_registers(segment + 1);
       written_ahead[segment + 1] = 1;
     end
@@ -907,7 +1055,8 @@ module cancale_tex_tb;
     end
     if (core || apb) repeat (random_range(0, 24)) @(posedge clk);
     if (core && !apb && with_commit && !cut) begin
-      core_reset_around_commit(segment);
+      if (ctrl_reset_test) commit_across_core_reset(segment);
+      else core_reset_around_commit(segment);
       offer_spans(segment);
       return;
     end
@@ -1137,6 +1286,12 @@ module cancale_tex_tb;
         case_name = "reset_core";
         tex_ready_mode = 1;
         tex_ready_percent = 85;
+      end
+      "ctrl_reset": begin
+        case_name = "reset_core";
+        tex_ready_mode = 1;
+        tex_ready_percent = 85;
+        ctrl_reset_test = 1;
       end
       "reset_apb": begin
         case_name = "reset_apb";
@@ -1389,6 +1544,255 @@ module cancale_tex_tb;
     $display("FIGURE cycles %0d", cycle);
   endtask
 
+  // single tile: line responder and pixel sink
+  localparam int SINGLE_PAIRS = 8;
+  localparam int SINGLE_WAIT_LIMIT = 2000;
+
+  logic [511:0] single_line = '0;
+  logic [41:0]  single_line_address = '0;
+  int           single_requests_waiting = 0;
+  int           single_request_total = 0;
+  int           single_return_credits = 2;
+  int           single_disp_credits = 4;
+  int           single_disp_credit_total = 0;
+  int           single_pair_total = 0;
+  logic [59:0]  single_pairs [0:4*SINGLE_PAIRS-1];
+  logic         single_lasts [0:4*SINGLE_PAIRS-1];
+
+  always @(posedge single_clk) begin
+    if (rst_n !== 1'b1) begin
+      single_requests_waiting = 0;
+      single_return_credits = 2;
+      single_disp_credits = 4;
+      single_req_credit <= #(CLK_SKEW_NS) 1'b0;
+      single_ret_valid <= #(CLK_SKEW_NS) 1'b0;
+      single_pix_credit <= #(CLK_SKEW_NS) 1'b0;
+    end else begin
+      if ($isunknown({single_disp_credit, single_req_valid, single_ret_free, single_pix_valid})) begin
+        fail("single tile: control output unknown after reset");
+      end
+      if (single_disp_credit === 1'b1) begin
+        single_disp_credits++;
+        single_disp_credit_total++;
+      end
+      if (single_ret_free === 1'b1) single_return_credits++;
+      if (single_disp_credits > 4) fail("single tile: more dispatch credits returned than entries sent");
+      if (single_return_credits > 2) fail("single tile: more staging entries freed than lines returned");
+
+      if (single_req_valid === 1'b1) begin
+        if (single_requests_waiting == 2) fail("single tile: line request without a request credit");
+        if (single_req_data !== {2'd0, 1'b0, single_line_address}) begin
+          fail($sformatf("single tile: request %h, expected surface 0 plane 0 line %h", single_req_data,
+                         single_line_address));
+        end
+        single_requests_waiting++;
+        single_request_total++;
+      end
+
+      // one line per cycle in request order, each against a staging credit
+      if (single_requests_waiting > 0 && single_return_credits > 0) begin
+        single_requests_waiting--;
+        single_return_credits--;
+        single_ret_valid <= #(CLK_SKEW_NS) 1'b1;
+        single_ret_data <= #(CLK_SKEW_NS) single_line;
+        single_req_credit <= #(CLK_SKEW_NS) 1'b1;
+      end else begin
+        single_ret_valid <= #(CLK_SKEW_NS) 1'b0;
+        single_req_credit <= #(CLK_SKEW_NS) 1'b0;
+      end
+
+      // every pair frees its receive buffer entry in the next cycle
+      if (single_pix_valid === 1'b1) begin
+        if (single_pair_total < 4 * SINGLE_PAIRS) begin
+          single_pairs[single_pair_total] = single_pix_data;
+          single_lasts[single_pair_total] = single_pix_last;
+        end
+        single_pair_total++;
+      end
+      single_pix_credit <= #(CLK_SKEW_NS) single_pix_valid === 1'b1;
+    end
+  end
+
+  // dispatch entries go out just after an edge at which the sender holds a credit
+  task automatic single_send(input logic [169:0] entry);
+    int waited;
+    waited = 0;
+    forever begin
+      @(posedge single_clk);
+      #(CLK_SKEW_NS);
+      if (single_disp_credits > 0) break;
+      waited++;
+      if (waited > SINGLE_WAIT_LIMIT) begin
+        fail("single tile: no dispatch credit returned");
+        finish_run();
+      end
+    end
+    single_disp_credits--;
+    single_disp_valid = 1'b1;
+    single_disp_data = entry;
+    @(posedge single_clk);
+    #(CLK_SKEW_NS);
+    single_disp_valid = 1'b0;
+    single_disp_data = '0;
+  endtask
+
+  task automatic single_wait_pairs(input int count);
+    int waited;
+    waited = 0;
+    while (single_pair_total < count) begin
+      @(posedge single_clk);
+      waited++;
+      if (waited > SINGLE_WAIT_LIMIT) begin
+        fail($sformatf("single tile: %0d of %0d pairs after %0d cycles", single_pair_total, count, waited));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic single_wait_credits();
+    int waited;
+    waited = 0;
+    while (single_disp_credits < 4) begin
+      @(posedge single_clk);
+      waited++;
+      if (waited > SINGLE_WAIT_LIMIT) begin
+        fail($sformatf("single tile: %0d of 4 dispatch credits back after %0d cycles", single_disp_credits, waited));
+        finish_run();
+      end
+    end
+  endtask
+
+  // conversion with the default matrix: coefficients 0, 4 and 8 at 1.0, offsets 0
+  function automatic logic [29:0] default_pixel(input int y, input int cb, input int cr);
+    int coefficients [0:8];
+    int u [0:2];
+    logic [29:0] pixel;
+    coefficients = '{4096, 0, 0, 0, 4096, 0, 0, 0, 4096};
+    u = '{y, cb, cr};
+    for (int c = 0; c < 3; c++) begin
+      int total;
+      total = (coefficients[3 * c] * u[0] + coefficients[3 * c + 1] * u[1] + coefficients[3 * c + 2] * u[2] + 2048) >>> 12;
+      pixel[29 - 10 * c -: 10] = 10'(total < 0 ? 0 : total > 1023 ? 1023 : total);
+    end
+    return pixel;
+  endfunction
+
+  function automatic int filtered_chroma(input int chroma [0:SINGLE_PAIRS-1], input int i);
+    int taps [0:3];
+    int total;
+    for (int k = 0; k < 4; k++) begin
+      int j;
+      j = i - 1 + k;
+      taps[k] = chroma[j < 0 ? 0 : j > SINGLE_PAIRS - 1 ? SINGLE_PAIRS - 1 : j];
+    end
+    total = (-taps[0] + 9 * taps[1] + 9 * taps[2] - taps[3] + 8) >>> 4;
+    return total < 0 ? 0 : total > 1023 ? 1023 : total;
+  endfunction
+
+  // packed 8-bit pairs from bytes 0 to 31 of the line, widened to 10 bits
+  function automatic logic [59:0] single_expected_pair(input int i);
+    int luma [0:1];
+    int cb [0:SINGLE_PAIRS-1];
+    int cr [0:SINGLE_PAIRS-1];
+    for (int k = 0; k < SINGLE_PAIRS; k++) begin
+      cb[k] = 4 * int'(single_line[32 * k + 8 +: 8]);
+      cr[k] = 4 * int'(single_line[32 * k + 24 +: 8]);
+    end
+    luma[0] = 4 * int'(single_line[32 * i +: 8]);
+    luma[1] = 4 * int'(single_line[32 * i + 16 +: 8]);
+    return {default_pixel(luma[1], filtered_chroma(cb, i), filtered_chroma(cr, i)),
+            default_pixel(luma[0], cb[i], cr[i])};
+  endfunction
+
+  function automatic string describe_pair(input logic [59:0] pair);
+    return $sformatf("(%0d,%0d,%0d)(%0d,%0d,%0d)", pair[29:20], pair[19:10], pair[9:0], pair[59:50], pair[49:40],
+                     pair[39:30]);
+  endfunction
+
+  task automatic single_check_entry(input int first, input string name);
+    for (int i = 0; i < SINGLE_PAIRS; i++) begin
+      logic [59:0] expected;
+      expected = single_expected_pair(i);
+      if (single_pairs[first + i] !== expected) begin
+        fail($sformatf("single tile: %s pair %0d is %s, the default matrix gives %s", name, i,
+                       describe_pair(single_pairs[first + i]), describe_pair(expected)));
+      end
+      if (single_lasts[first + i] !== (i == SINGLE_PAIRS - 1)) begin
+        fail($sformatf("single tile: %s pair %0d has pix_last %b", name, i, single_lasts[first + i]));
+      end
+    end
+  endtask
+
+  // a kind 3 entry between two equal spans must change nothing but free its entry
+  task automatic single_tile_kind3();
+    logic [169:0] span_entry;
+    logic [169:0] kind3_entry;
+    int credits_before;
+
+    for (int w = 0; w < 16; w++) single_line[32 * w +: 32] = random_word();
+    single_line_address = {10'(random_word()), random_word()};
+    span_entry = '0;
+    span_entry[47:32] = 16'(2 * SINGLE_PAIRS);
+    span_entry[62:48] = 15'(SINGLE_PAIRS);
+    span_entry[107:66] = single_line_address;
+    span_entry[149:108] = {10'(random_word()), random_word()};
+    span_entry[165:150] = 16'd40;
+    kind3_entry = {2'd3, 8'(random_word()), random_word(), random_word(), random_word(), random_word(), random_word()};
+    kind3_entry[0] = 1'b1;
+
+    // the design idles through the run
+    #(RESET_MIN_NS);
+    avoid_pclk_edge();
+    presetn = 1'b1;
+    @(posedge single_clk);
+    #(CLK_SKEW_NS);
+    rst_n = 1'b1;
+    repeat (3) @(posedge single_clk);
+
+    // first span, default matrix
+    single_send(span_entry);
+    single_wait_pairs(SINGLE_PAIRS);
+    single_wait_credits();
+
+    // kind 3 frees its entry alone
+    credits_before = single_disp_credit_total;
+    single_send(kind3_entry);
+    single_wait_credits();
+    if (single_disp_credit_total != credits_before + 1) begin
+      fail($sformatf("single tile: %0d dispatch credits for the kind 3 entry", single_disp_credit_total - credits_before));
+    end
+
+    // second span, same line
+    single_send(span_entry);
+    single_wait_pairs(2 * SINGLE_PAIRS);
+    single_wait_credits();
+
+    // nothing more may come out
+    repeat (200) @(posedge single_clk);
+    if (single_pair_total != 2 * SINGLE_PAIRS) begin
+      fail($sformatf("single tile: %0d pairs, expected %0d", single_pair_total, 2 * SINGLE_PAIRS));
+    end
+    if (single_request_total != 2) fail($sformatf("single tile: %0d line requests, expected 2", single_request_total));
+    if (single_requests_waiting != 0 || single_return_credits != 2) begin
+      fail($sformatf("single tile: %0d requests unanswered, %0d of 2 staging entries free", single_requests_waiting,
+                     single_return_credits));
+    end
+    if (single_disp_credit_total != 3) begin
+      fail($sformatf("single tile: %0d dispatch credits for 3 entries", single_disp_credit_total));
+    end
+
+    single_check_entry(0, "first span");
+    single_check_entry(SINGLE_PAIRS, "span after kind 3");
+    for (int i = 0; i < SINGLE_PAIRS; i++) begin
+      if (single_pairs[SINGLE_PAIRS + i] !== single_pairs[i]) begin
+        fail($sformatf("single tile: pair %0d after kind 3 is %s, before it %s", i,
+                       describe_pair(single_pairs[SINGLE_PAIRS + i]), describe_pair(single_pairs[i])));
+      end
+    end
+    $display("single tile: %0d pairs, %0d line requests, %0d dispatch credits", single_pair_total,
+             single_request_total, single_disp_credit_total);
+  endtask
+
   // main sequence
   initial begin
     logic [31:0] value;
@@ -1397,6 +1801,7 @@ module cancale_tex_tb;
     rst_n = 1'b0;
     presetn = 1'b0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    single_enable = test_name == "tile_kind3";
     random_start = test_name == "reset_both" || test_name.substr(0, 5) == "sweep_";
     if (random_start) begin
       rst_n = 1'b1;
@@ -1413,12 +1818,22 @@ module cancale_tex_tb;
     apb_pwrite = 1'b0;
     apb_paddr = '0;
     apb_pwdata = '0;
+    single_disp_valid = 1'b0;
+    single_disp_data = '0;
+    single_req_credit = 1'b0;
+    single_ret_valid = 1'b0;
+    single_ret_data = '0;
+    single_pix_credit = 1'b0;
     reset_shadow_model();
 
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("max_cycles=%d", max_cycles));
     apb_first_access = $test$plusargs("apb_first_access");
     random_state = 64'h0123_4567_89ab_cdef ^ (64'(seed) << 32) ^ 64'(seed);
+    if (test_name == "tile_kind3") begin
+      single_tile_kind3();
+      finish_run();
+    end
     configure();
     load_case();
 
@@ -1442,6 +1857,7 @@ module cancale_tex_tb;
     wait (rst_n === 1'b1);
     last_progress = cycle;
     read_unlisted();
+    if (ctrl_reset_test) ctrl_reset_placements();
     if (test_name == "commit") begin
       apb_write(CTRL, 32'h0, completed);
       read_status(0, value, completed);

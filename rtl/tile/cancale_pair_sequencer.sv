@@ -118,8 +118,9 @@ module cancale_pair_sequencer (
         first_pending <= 1'b1;
       end
 
-      // matrix switch marking
-      if (take_matrix) begin
+      // matrix switch marking: only a matrix message arms the switch, and an
+      // entry of kind 3 is taken from the queue without effect
+      if (take_matrix && kind != 2'd3) begin
         switch_armed <= 1'b1;
       end else if (pair_issue) begin
         switch_armed <= 1'b0;

@@ -144,22 +144,37 @@ module cancale_register_file (
   // A CTRL write holds apb_pready low from its setup phase on while the core
   // is in reset or settling, or a commit is busy.
   logic [31:0] read_value;
+  logic        pready_registered;
+  logic        ctrl_write_open;
 
   // pready stays low until the reset synchroniser releases, so an access
   // started in the first cycle after presetn rises waits instead of being lost
   always_ff @(posedge pclk) begin
     if (!apb_rst_n) begin
-      apb_pready  <= 1'b0;
-      apb_pslverr <= 1'b0;
-      apb_prdata  <= 32'd0;
+      pready_registered <= 1'b0;
+      apb_pslverr       <= 1'b0;
+      apb_prdata        <= 32'd0;
     end else begin
-      apb_pready <= !(apb_psel && apb_pwrite && ctrl_address && !commit_ready);
+      pready_registered <= !(apb_psel && apb_pwrite && ctrl_address && !commit_ready);
       if (setup_phase || (apb_psel && !apb_pready)) begin
         apb_pslverr <= !listed_address;
         apb_prdata  <= read_value;
       end
     end
   end
+
+  // A CTRL write is open from its setup edge until the edge that completes
+  // it. The core reset's synchroniser output falls as rst_n falls, so an
+  // open CTRL write sees pready fall with it, in the access phase too.
+  always_ff @(posedge pclk) begin
+    if (!apb_rst_n) begin
+      ctrl_write_open <= 1'b0;
+    end else begin
+      ctrl_write_open <= apb_psel && apb_pwrite && ctrl_address && !(apb_penable && apb_pready);
+    end
+  end
+
+  assign apb_pready = pready_registered && !(ctrl_write_open && !core_rst_n_pclk);
 
   // shadow registers
   for (genvar s = 0; s < 4; s++) begin : gen_surface
