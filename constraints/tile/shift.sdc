@@ -11,9 +11,14 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# the buffer SRAM has a typical view only, so it is derated by 10% at both corners.
+# the buffer SRAM has a typical view only, so it is derated by 10% at both
+# corners: its delays, and its setup and hold checks, which a cell-delay
+# derate does not reach. A check derate above 1 raises the requirement of
+# either check, so the early one, which hold reads, is 1.10 as well.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
 
 # test controls
 # shift mode holds scan shift on

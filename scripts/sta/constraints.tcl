@@ -5,11 +5,14 @@ read_sdc $::env(STA_SDC)
 set_propagated_clock [all_clocks]
 
 # The buffer SRAM has a typical view only. The tile's constraints derate it
-# by 10%, and the top's do not reach it, so flat sessions set it here.
+# by 10%, its delays and its setup and hold checks, and the top's do not
+# reach it, so flat sessions set it here.
 set sram_cells [get_lib_cells -quiet */fakeregfile_128x64]
 if { [llength $sram_cells] } {
   set_timing_derate -early 0.90 -cell_delay $sram_cells
   set_timing_derate -late 1.10 -cell_delay $sram_cells
+  set_timing_derate -early 1.10 -cell_check $sram_cells
+  set_timing_derate -late 1.10 -cell_check $sram_cells
 }
 
 # OpenSTA passes no rising edge through a clock gate whose test enable is
