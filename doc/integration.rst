@@ -121,7 +121,10 @@ clock      period    uncertainty (setup,      registers
 
 The two clocks are asynchronous, and each path between them ends on a
 synchroniser or on the committed register set, so the chip need not relate
-their phases. In scan shift both run at 10 ns. Timing uses 5% early and
+their phases. Either clock may run slower than its period in the table.
+``pclk`` may stop between APB accesses, and ``clk`` while no span, line or
+beat is in flight, in which case a commit stays busy until ``clk`` runs. In
+scan shift both run at 10 ns. Timing uses 5% early and
 late derates on cells and nets.
 
 ``clk`` enters on the west edge. After the tree was built for the top's
@@ -180,20 +183,20 @@ Resets
    * - ``rst_n``
      - clk
      - low
-     - 40 ns
+     - 40 ns and four periods of each clock
      - asynchronous
      - through a two-flop synchroniser on ``clk``, and synchronised into
        ``pclk``
    * - ``presetn``
      - pclk
      - low
-     - 40 ns
+     - 40 ns and four periods of each clock
      - asynchronous
      - through a two-flop synchroniser on ``pclk``, and synchronised into
        ``clk``
 
-The 40 ns cover four ``pclk`` edges and the synchroniser and reset pipeline
-of each domain. No order is required between the two resets. Either may
+The minimum covers four edges of each clock, which the synchroniser and
+reset pipeline of each domain need. No order is required between the two resets. Either may
 assert in any cycle, alone or together with the other, and each is released
 through synchronisers inside the block, so its rising edge needs no
 alignment to either clock. The block's constraints bound each reset pin by
@@ -208,9 +211,12 @@ While ``rst_n`` is low, ``l1_req_valid``, ``l1_ret_credit``, ``span_ready``
 and ``tex_valid`` are forced low combinationally from the pin, before any
 clock edge. After the release:
 
-- ``span_ready`` rises no earlier than the second ``clk`` cycle,
+- ``span_ready`` stays low for three ``clk`` cycles after ``rst_n`` rises
+  (four where the release meets a ``clk`` edge),
 - a write to ``CTRL`` waits with ``apb_pready`` low while the core is in
-  reset and for three ``pclk`` cycles after either reset is released,
+  reset and after either reset is released, and with no commit busy a
+  held write completes at the seventh ``pclk`` edge after the reset's pin
+  rises (the eighth where the release meets a ``pclk`` edge),
 - an APB access whose setup phase falls within two ``pclk`` edges after
   ``presetn`` rises waits at most two cycles and then completes.
 

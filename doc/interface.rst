@@ -43,6 +43,10 @@ port                     dir    width  function
 ``apb_pslverr``          out    1      APB error
 =======================  =====  =====  ======================================
 
+Either clock may run slower than its period above. ``pclk`` may stop between
+APB accesses, and ``clk`` while no span, line or beat is in flight. A commit
+then stays busy until ``clk`` runs.
+
 Span request
 ------------
 
@@ -70,9 +74,12 @@ The pixels taken from a span are pixels ``x`` to ``x + 2m - 1`` of row ``y``,
 where m is ``min(length/2, N)``. The row is not wrapped: addresses past the
 row's end follow the layout formula below.
 
-``span_ready`` is low while the core is in reset and in the cycle after the
-core reset is released. After that, a span may be refused only by
-back-pressure from the tiles' dispatch queues.
+``span_ready`` is low while ``rst_n`` is low and for three ``clk`` cycles
+after it rises (four where the release meets a ``clk`` edge), so the first
+span after a core reset is taken at the fourth ``clk`` edge after the release
+at the earliest. After that, a span is refused only while a tile's dispatch
+queue is full, while the padding of a group closed early is sent, or while a
+commit is copied and its matrix messages are sent.
 
 Surfaces and layouts
 --------------------
@@ -195,8 +202,10 @@ Registers
 
 APB accesses follow AMBA 3 APB. Every access completes in its first access
 cycle except two. A write to ``CTRL`` waits with ``apb_pready`` low while
-the core is in reset, for three ``pclk`` cycles after either reset is
-released, and while a commit is busy. An access whose setup phase falls
+the core is in reset, after either reset is released, and while a commit is
+busy. With no commit busy, a ``CTRL`` write held by a reset completes at the
+seventh ``pclk`` edge after that reset's pin rises (the eighth where the
+release meets a ``pclk`` edge). An access whose setup phase falls
 within two ``pclk`` edges after ``presetn`` rises waits, with at most two
 wait cycles, until the APB side has left reset, and then completes
 normally. An address that is not listed
@@ -260,7 +269,8 @@ Resets
 ------
 
 Both resets are active low, assert asynchronously and must stay low for at
-least 40 ns. They may assert in any cycle, together or alone.
+least 40 ns and for four periods of each clock. They may assert in any
+cycle, together or alone.
 
 Core reset alone (``rst_n``):
   Every core register, tile and queue returns to its reset state, in-flight
@@ -269,8 +279,8 @@ Core reset alone (``rst_n``):
   whose request had not been copied is not carried out, and its COMMIT_BUSY
   is cleared. After release the core ignores the commit toggle for one
   synchroniser delay and takes its current value as seen, so a core reset
-  never causes a commit. ``span_ready`` rises no earlier than the second
-  cycle after release.
+  never causes a commit. The first span taken after a core reset starts a
+  new group, and ``span_ready`` rises as given under Span request.
 
 APB reset alone (``presetn``):
   The shadow registers return to their defaults and COMMIT_BUSY clears. The
@@ -339,9 +349,12 @@ kind  entry               payload
                           53:42 OUT_G, 65:54 OUT_B
 ====  ==================  =====================================================
 
-Each tile gets exactly one kind 0 entry per group, and the dispatcher sends
-the two matrix messages to all tiles together, kind 1 then kind 2. A tile
-ignores an entry of kind 3. The tile registers its ``rst_n``, so it leaves
+Bit 0 of x and of length is ignored, as at the span port, and payload bits
+that a kind does not list are ignored. Each tile gets exactly one kind 0
+entry per group, and the dispatcher sends the two matrix messages to all
+tiles together, kind 1 then kind 2. A tile ignores an entry of kind 3. After
+reset the tile converts with the default matrix (see Registers) until matrix
+messages take effect. The tile registers its ``rst_n``, so it leaves
 reset one cycle after the top, and the top sends nothing to a tile in the
 first cycle after release. The top
 maps format code 3 to 0 before dispatch.
