@@ -1,7 +1,7 @@
 # whole sign-off of both levels from the committed sources, outside CI: the
 # builds, the sign-off command on each level and the project's own checks.
 # Every step runs, and the target fails at the end if any of them failed.
-SIGNOFF_THREADS ?= 8
+SIGNOFF_THREADS ?= 12
 SIGNOFF_RUNS := build/signoff_runs
 TILE_HANDOFF := $(TILE_ECO_RESULTS)
 TOP_HANDOFF := $(TOP_HANDOFF_RESULTS)

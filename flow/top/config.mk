@@ -78,10 +78,10 @@ export PRE_CTS_TCL = $(TOP_ROOT)/flow/top/clock_tree.tcl
 # timing repair after the tree, once the port budgets follow it
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_ROOT)/flow/top/cts_repair.tcl
-# output register leaves no more than 10 ps before 15 ps after the mean arrival
+# output register leaves no more than 5 ps before 15 ps after the mean arrival
 export TOP_OUTPUT_CLOCK_CELL = BUFx12_ASAP7_75t_L
 export TOP_OUTPUT_CLOCK_OFFSET = 15
-export TOP_OUTPUT_CLOCK_TOLERANCE = 10
+export TOP_OUTPUT_CLOCK_TOLERANCE = 5
 # The routed top read 34 ps worse in setup than its global route, and the
 # L1 return inputs' hold at SS 17 ps worse than the flow's estimate, so both
 # repairs keep those margins from here on.

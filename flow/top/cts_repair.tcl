@@ -24,7 +24,15 @@ log_cmd estimate_parasitics -placement
 global block
 set block [ord::get_db_block]
 set slow [lindex $::env(CORNERS) 0]
+# The registers that capture tex_ready besides the output register (beat
+# flags, the read pointers and pix_credit) take the same late clock, since
+# their budget from the port is the same.
 set output_registers [get_fanin -to [get_ports {tex_valid tex_data[*]}] -startpoints_only -flat -only_cells]
+foreach cell [get_fanout -from [get_ports tex_ready] -endpoints_only -flat -only_cells] {
+  if {[lsearch -exact $output_registers $cell] < 0} {
+    lappend output_registers $cell
+  }
+}
 set delay_cell $::env(TOP_OUTPUT_CLOCK_CELL)
 set offset [expr { $::env(TOP_OUTPUT_CLOCK_OFFSET) * 1e-12 }]
 set tolerance [expr { $::env(TOP_OUTPUT_CLOCK_TOLERANCE) * 1e-12 }]

@@ -64,17 +64,23 @@ for {set level 0} {$level < 2} {incr level} {
   set front $next
 }
 
-# the pop logic from tex_ready, three cells deep and through every buffer
-# of its nets, which timing-driven global placement has already inserted
+# the pop logic from tex_ready, two gates deep and through every buffer of
+# its nets, which timing-driven global placement has already inserted. The
+# depth counts gates alone, since the number of buffers that placement puts
+# in front of the first gate varies from run to run.
 set ready_port [$block findBTerm tex_ready]
-set front [lmap iterm [[$ready_port getNet] getITerms] {$iterm getInst}]
-set ready_buffers $front
-for {set level 0} {$level < 8} {incr level} {
+set ready_buffers [lmap iterm [[$ready_port getNet] getITerms] {$iterm getInst}]
+set front [lmap inst $ready_buffers {list $inst 0}]
+for {set step 0} {$step < 12} {incr step} {
   set next {}
-  foreach inst $front {
+  foreach entry $front {
+    lassign $entry inst depth
     set master [[$inst getMaster] getName]
     if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
-    if {$level >= 3 && ![regexp {^(BUF|INV)} $master]} continue
+    if {![regexp {^(BUF|INV)} $master]} {
+      incr depth
+    }
+    if {$depth > 2} continue
     if {![dict exists $stage [$inst getName]]} {
       dict set stage [$inst getName] $inst
     }
@@ -86,7 +92,7 @@ for {set level 0} {$level < 8} {incr level} {
       foreach load [$net getITerms] {
         if {![$load isInputSignal] || [dict exists $stage [[$load getInst] getName]]} continue
         if {$small || [regexp {^(BUF|INV)} [[[$load getInst] getMaster] getName]]} {
-          lappend next [$load getInst]
+          lappend next [list [$load getInst] $depth]
         }
       }
     }
