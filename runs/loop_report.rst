@@ -20,7 +20,7 @@ Run
 ---
 
 ===============  ================================================================
-checkout         ``ce9ff2c``
+checkout         ``42b34cd``
 netlist          ``build/tile/results/asap7/cancale_tile/eco/6_final.v``
 parasitics       ``build/tile/results/asap7/cancale_tile/eco/6_final.spef``
 constraints      ``constraints/tile/func.sdc``
@@ -37,26 +37,26 @@ Names are inside ``u_alignment``, where the residue's clock gate is
 ====  ========  =====  ======  ============================================
 rank  slack ps  depth  SLVT %  path
 ====  ========  =====  ======  ============================================
-1     159.21    12     0.0     ``residue_pair`` to ``pointer[0]``
-2     159.72    12     0.0     ``residue_pair`` to ``pointer[2]``
-3     204.35    14     0.0     ``pointer[1]`` to ``pointer[4]``
-4     217.76    14     0.0     ``pointer[1]`` to ``pointer[3]``
-5     219.46    11     0.0     ``residue_pair`` to ``pointer[1]``
-6     242.38    14     0.0     ``pointer[1]`` to ``pointer[5]``
-7     259.72    13     0.0     ``pointer[1]`` to ``residue_pair``
-8     389.18    9      0.0     ``pointer[1]`` to ``u_residue_gate.u_icg``
-9     394.64    5      0.0     ``residue_pair`` to ``residue[21]``
-10    395.01    5      0.0     ``residue_pair`` to ``residue[19]``
+1     110.72    12     0.0     ``pointer[3]`` to ``pointer[4]``
+2     161.25    10     0.0     ``pointer[3]`` to ``residue_pair``
+3     172.17    11     0.0     ``pointer[3]`` to ``pointer[5]``
+4     210.25    10     0.0     ``pointer[3]`` to ``pointer[0]``
+5     210.98    10     0.0     ``pointer[3]`` to ``pointer[2]``
+6     211.36    10     0.0     ``pointer[3]`` to ``pointer[1]``
+7     213.03    10     0.0     ``pointer[3]`` to ``pointer[3]``
+8     379.47    6      0.0     ``pointer[3]`` to ``u_residue_gate.u_icg``
+9     473.09    5      0.0     ``residue_pair`` to ``residue[19]``
+10    474.89    5      0.0     ``residue_pair`` to ``residue[17]``
 ====  ========  =====  ======  ============================================
 
-The worst loop path has 159.21 ps of setup slack, 17.0% of the 938 ps
+The worst loop path has 110.72 ps of setup slack, 11.8% of the 938 ps
 period.
 
 The report of the worst path, from the same session::
 
-  Startpoint: u_alignment.residue_pair$_SDFFE_PP0P_
+  Startpoint: u_alignment.pointer[3]$_SDFFE_PN0P_
               (rising edge-triggered flip-flop clocked by clk)
-  Endpoint: u_alignment.pointer[0]$_SDFFE_PN0P_
+  Endpoint: u_alignment.pointer[4]$_SDFFE_PN0P_
             (rising edge-triggered flip-flop clocked by clk)
   Path Group: clk
   Path Type: max
@@ -64,33 +64,33 @@ The report of the worst path, from the same session::
   Fanout     Cap    Slew   Delay    Time   Description
   -----------------------------------------------------------------------------
                             0.00    0.00   clock clk (rise edge)
-                          290.46  290.46   clock network delay (propagated)
-                   18.26    0.00  290.46 ^ u_alignment.residue_pair$_SDFFE_PP0P_/CLK (SDFHx1_ASAP7_75t_L)
-       9    9.07   97.37  105.44  395.90 v u_alignment.residue_pair$_SDFFE_PP0P_/QN (SDFHx1_ASAP7_75t_L)
-       5    5.38   86.45   61.85  457.75 ^ _36960_/Y (INVx1_ASAP7_75t_L)
-       2    1.40   27.55   45.17  502.92 ^ _37753_/Y (AND3x1_ASAP7_75t_L)
-       4    3.75   49.74   38.05  540.97 ^ _37754_/Y (AO21x1_ASAP7_75t_L)
-       2    1.41   17.16   34.35  575.32 ^ _38009_/Y (OA21x2_ASAP7_75t_L)
-       3    7.64   59.37   50.39  625.71 ^ _38011_/Y (OA211x2_ASAP7_75t_L)
-       9   13.20   86.24   67.24  692.95 ^ place3968/Y (BUFx2_ASAP7_75t_L)
-       4    3.49   47.98   50.91  743.86 ^ _38013_/Y (AO21x1_ASAP7_75t_L)
-       9    9.16  117.69   80.67  824.54 ^ _38045_/Y (AND3x1_ASAP7_75t_L)
-      14   12.69   85.32   71.04  895.58 ^ place3962/Y (BUFx2_ASAP7_75t_L)
-       2    8.69   89.73   57.76  953.34 v _38073_/Y (OAI21x1_ASAP7_75t_L)
-       1    1.01   14.96   43.39  996.73 v _38082_/Y (OA21x2_ASAP7_75t_L)
-       1    0.58   33.64   11.47 1008.20 ^ _38083_/Y (NOR2x1_ASAP7_75t_L)
-                   33.64    0.04 1008.24 ^ u_alignment.pointer[0]$_SDFFE_PN0P_/D (SDFHx1_ASAP7_75t_L)
-                                 1008.24   data arrival time
+                          297.15  297.15   clock network delay (propagated)
+                   18.56    0.00  297.15 ^ u_alignment.pointer[3]$_SDFFE_PN0P_/CLK (SDFHx1_ASAP7_75t_L)
+      13   20.87  262.48  171.98  469.13 ^ u_alignment.pointer[3]$_SDFFE_PN0P_/QN (SDFHx1_ASAP7_75t_L)
+       1    0.63   22.56   54.89  524.02 ^ _37460_/Y (AO32x1_ASAP7_75t_L)
+       1    0.91   17.97   25.03  549.05 ^ _37462_/Y (AO21x1_ASAP7_75t_L)
+       3    3.01   40.56   34.73  583.78 ^ _37465_/Y (AO21x1_ASAP7_75t_L)
+       2    2.87   26.04   37.03  620.80 ^ _37870_/Y (OA21x2_ASAP7_75t_L)
+      11   12.53   87.84   64.93  685.73 ^ _37872_/Y (OA211x2_ASAP7_75t_L)
+      12   11.72  147.54   98.32  784.05 ^ _37874_/Y (AO21x1_ASAP7_75t_L)
+      13   10.34   69.64   66.96  851.01 ^ place4022/Y (BUFx2_ASAP7_75t_L)
+       1    0.68   18.56   12.87  863.88 v _37954_/Y (NAND2x1_ASAP7_75t_L)
+      44   38.51   81.88   54.28  918.16 v place4013/Y (BUFx5_ASAP7_75t_L)
+       1    0.93   22.29  102.54 1020.70 v _44870_/Y (OA211x2_ASAP7_75t_L)
+       1    0.63   16.77   34.91 1055.62 v _44871_/Y (OR3x1_ASAP7_75t_L)
+       1    0.58   12.67   10.90 1066.52 ^ _44872_/Y (INVx1_ASAP7_75t_L)
+                   12.67    0.02 1066.53 ^ u_alignment.pointer[4]$_SDFFE_PN0P_/D (SDFHx1_ASAP7_75t_L)
+                                 1066.53   data arrival time
 
                           938.00  938.00   clock clk (rise edge)
-                          256.02 1194.02   clock network delay (propagated)
-                          -28.00 1166.02   clock uncertainty
-                           30.77 1196.79   clock reconvergence pessimism
-                                 1196.79 ^ u_alignment.pointer[0]$_SDFFE_PN0P_/CLK (SDFHx1_ASAP7_75t_L)
-                          -29.33 1167.45   library setup time
-                                 1167.45   data required time
+                          259.48 1197.48   clock network delay (propagated)
+                          -28.00 1169.48   clock uncertainty
+                           32.03 1201.51   clock reconvergence pessimism
+                                 1201.51 ^ u_alignment.pointer[4]$_SDFFE_PN0P_/CLK (SDFHx1_ASAP7_75t_L)
+                          -24.26 1177.25   library setup time
+                                 1177.25   data required time
   -----------------------------------------------------------------------------
-                                 1167.45   data required time
-                                 -1008.24   data arrival time
+                                 1177.25   data required time
+                                 -1066.53   data arrival time
   -----------------------------------------------------------------------------
-                                  159.21   slack (MET)
+                                  110.72   slack (MET)

@@ -65,3 +65,11 @@ top_flat_timing_eco_branch,top,project's flat timing of both levels on the eco_b
 top9_drc_seed2,top,sign-off DRC alone on another draw of 202 windows (--seed 2; eco_branch variant; 0 violations),,,,,0,,
 release_1_1_tile,tile,release bars at ac06d76 (signoff run signoff/cancale_tile.toml --release -j 6; SIGNOFF PASS with 29 checks),,,,,0,,
 release_1_1_top,top,release bars at ac06d76 on the eco_branch variant (signoff run signoff/cancale_tex.toml --release -j 7; SIGNOFF PASS with 30 checks),3.55,0.00,7.01,0,0,4847,33808
+tile_repaired_route,tile,detailed route and final report (repaired RTL; base),-2.5,-2.5,,0,0,,
+tile_repaired_eco,tile,eco (vt swap; 11 cells),7.1,0.0,,0,0,,
+tile_repaired_signoff,tile,sign-off (repaired RTL; build/signoff_runs/tile),10.7,0.0,3.4,,0,4613,33049
+top_repaired_cts_1,top,clock tree (repaired RTL; stopped in hold repair at the buffer limit; test_mode to apb_pready unbounded),-672.7,,,,,,
+top_repaired_cts_2,top,clock tree (test_mode to apb_pready bounded; pop gate outside the output stage),-187.9,,-22.5,,,,
+top_repaired_grt_3,top,global route (pop logic in the output stage by gate depth),-26.4,,1.9,0,,,
+top_repaired_grt_4,top,global route (tex_ready capture registers on the late clock; after the incremental route -37.5 ps in a session of its own),-21.2,,5.9,0,,,
+top_repaired_cts_5_trial,top,clock tree with tex_ready enable trees by place (trial; stopped in hold repair at the buffer limit; script not kept),-19.4,,,,,,

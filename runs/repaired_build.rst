@@ -1,0 +1,176 @@
+Build of the repaired RTL
+=========================
+
+Three faults were mended together: a tile took an entry of kind 3 as a
+matrix message (``rtl/tile/cancale_pair_sequencer.sv``), a write to CTRL
+could complete with the core in reset (``rtl/top/cancale_register_file.sv``),
+and the buffer SRAM's 10% derate did not reach its setup and hold checks
+(the tile's constraints and the flat-timing sessions). Both levels are laid
+out again from an empty build folder, since no database of the earlier
+builds was at hand.
+
+Tile
+----
+
+``make tile-views NUM_CORES=12`` at commit ``2d355b8`` (RTL and
+constraints as mended) built the tile from synthesis to its views in 54
+minutes. The flow's final report read -2.46 ps of setup on the routed
+database, and the ECO stage swapped 11 cells to SLVT::
+
+    [INFO FLW-0975] round 0: 71 paths under 10 ps, 11 cells to SLVT
+    [INFO FLW-0970] 11 cells swapped, no wire changed
+    worst slack max 7.1
+
+``signoff run signoff/cancale_tile.toml -j 3 --record`` on the ECO variant
+gave ``SIGNOFF PASS cancale_tile: 28 passed`` (logs in
+``build/signoff_runs/tile``), with the testbench of commit ``585d10c``:
+
+==============================  ====================  ====================
+figure                          sign-off at 58dc196   this build
+==============================  ====================  ====================
+setup, func, SS                 +24.4 ps              +10.7 ps
+hold, func, SS                  +5.6 ps               +3.4 ps
+hold into the SRAM, FF          not recorded          +4.8 ps
+synthesised cells               31,525                31,497
+placed cells                    32,726                33,049
+SLVT share                      0.95%                 0.87%
+power, TT, test=workload        17.8 mW               17.9 mW
+IR drop                         0.37%                 0.37%
+port registers from the mean    23 ps                 28.0 ps
+lines and branches covered      98.6%, 97.5%          99.2%, 98.5%
+mutants, all and control        27 of 30, 16 of 20    28 of 30, 16 of 20
+==============================  ====================  ====================
+
+The tighter hold comes from the SRAM's checks: its worst input,
+``wdata_in[2]``, holds by 4.8 ps at FF against a 55 ps requirement.
+
+SRAM check derate
+~~~~~~~~~~~~~~~~~
+
+The derate was judged in an OpenROAD session on the routed tile
+(``6_final.odb`` with its SPEF, every derate cleared with
+``unset_timing_derate`` before the constraints were read), once with the
+tile's func constraints of commit ``2a3cc61`` and once with those of
+``2d355b8``, reporting the worst path into ``u_buffer_sram.u_sram/wdata_in[2]``
+at FF (hold) and SS (setup)::
+
+    previous constraints        mended constraints
+     50.00  227.36   library hold time       55.00  232.36   library hold time
+              6.22   slack (MET)                      1.22   slack (MET)
+    -50.00 1146.75   library setup time     -55.00 1141.75   library setup time
+            223.84   slack (MET)                    218.84   slack (MET)
+
+With the cell-delay derate alone, the requirement stays at the Liberty's
+50 ps; with the check derate at 1.10, early and late, both rise to 55 ps.
+The session's hold slack (1.2 ps) differs from sign-off's (4.8 ps) on the
+same path, and the cause was not looked into; sign-off's figure is the one
+that counts.
+
+The project's checks on the tile's ECO netlist pass: ``make own-scan-tile``
+(two chains of 1,871 flops), ``make own-reset-tile`` and ``make
+own-loop-report``, and ``scripts/vt_share.py`` gives 0.87% SLVT (286 of
+33,049).
+
+The reset sweep ran again on the mended RTL (``make reset-sweep
+RESET_SWEEP_THREADS=2``; *cancale-tex verification*, section *Reset
+sweep*)::
+
+    442 simulations in 61 s, results in /work/main/build/reset_sweep/results.csv
+    RESET SWEEP PASS
+
+Top
+---
+
+``make top-views TOP_TILE_VIEWS=placed TOP_THREADS=12`` started from the
+tile's new views. Three builds stopped at the tree or the global route, each
+on a cause that a change then removed, and a fourth went on to detailed
+routing.
+
+First build, tree: hold repair ran out of buffers::
+
+    [INFO RSZ-0094] Found 596 endpoints with setup violations.
+       final | ... | -672.659 | ... | apb_pready
+    [INFO RSZ-0046] Found 5866 endpoints with hold violations.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+The worst setup path ran from ``test_mode`` through the core reset
+synchroniser's bypass to ``apb_pready``, a path that the mended register
+file adds. In the flow's constraints, which leave the scan controls free,
+``test_mode`` has a 5 ns bound, and ``apb_pready`` a 5 ns output delay, so
+the path had no time at all; sign-off holds ``test_mode`` at 0 in func and
+``rst_n`` at 1 in shift, where the path does not exist. The flow's
+constraints now give it the whole shift period (``constraints/top/func.sdc``).
+
+Second build, tree (219 hold buffers, hold -22.5 ps): setup -187.9 ps at SS from ``tex_ready`` to the output
+register. The pop logic from ``tex_ready`` sat at x = 216 um, 137 um from
+the pin, so each path crossed the spine and came back. The output stage
+takes that logic three cells deep from the pin, and timing-driven placement
+had put two buffers in front of its first gate, which then fell outside::
+
+    tex_ready (in)     353.1 um
+    input647           349.7    BUFx12f
+    place11825         350.5    BUFx12f
+    place11824         333.3    BUFx12f
+    _23796_            216.5    OAI21x1      <- first gate, not in the stage
+    place9374          214.8    BUFx10
+    wire12165          294.8    BUFx24       92.0 ps
+    _27723_            326.2    AOI21x1      -> tex_data[39]
+
+The stage now counts gates alone, two deep, and takes every buffer between
+them (``flow/top/output_stage.tcl``). In the third build, setup read
+-20.8 ps after the tree and -26.4 ps after the global route's repair, at
+``beat[365]``: eight beat
+flags capture ``tex_ready`` too, and stayed on the main branch 22 ps before
+the mean arrival.
+
+Fourth build: the tree stage gives every register that captures
+``tex_ready`` (the output register, the eight beat flags, the read pointers
+and ``pix_credit``) the output register's late clock, and delays a leaf once
+it is more than 5 ps (was 10) before the mean plus 15 ps
+(``flow/top/cts_repair.tcl``, ``TOP_OUTPUT_CLOCK_TOLERANCE``).
+
+==============================  ===========  ===========  ===========  ===========
+figure, flow, SS                first        second       third        fourth
+==============================  ===========  ===========  ===========  ===========
+setup after the tree            -672.7 ps    -187.9 ps    -20.8 ps     -6.9 ps
+hold after the tree             stopped      -22.5 ps     -19.7 ps     -19.7 ps
+output register delay buffers   11           35           26           30
+setup after the global route    not run      not run      -26.4 ps     -21.2 ps
+global route overflow           not run      not run      0            0
+==============================  ===========  ===========  ===========  ===========
+
+The fourth build's global route is the start of detailed routing and of the
+routed repair stages (``make top-views``). The closure build's seventh
+global route read -14.6 ps at this point, so this build starts about 7 ps
+further from closure.
+
+Enable trees by place (tried, not kept)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the fourth build's global route, its worst paths ran from
+``tex_ready`` through a 31-pin buffer whose wire to one mux took 96 ps
+(-37.5 ps at SS in a session of its own after the incremental route, where
+the repair had read -21.2 ps). A trial script after the output stage took
+the buffers out of the two pop gates' nets (490 sinks each) and built each
+a tree by place: leaves of 24 sinks in 30 um columns, sorted by height,
+branches over 6 leaves, a root beside the gate. On the fourth build's
+global placement, with ideal clocks, the worst ``tex_ready`` path went from
+-35.1 to -17.2 ps (leaves of 16 or 12 read -29.4 and -32.8 ps). The build
+with it got a different register tree (mean 491.5 ps, against 510.5 ps),
+read -19.4 ps of setup after the tree, and stopped in hold repair at the
+buffer limit::
+
+    [INFO RSZ-0046] Found 5005 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 5428 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+The cause of the hold repair's stop was not found in the session, so the
+script was not kept, and the fourth build's flow went on to detailed
+routing.
+
+Not done
+--------
+
+- The top at this RTL is not signed off: its routed stages had not finished
+  when this record was written, and ``make signoff`` of both levels has not
+  been run in one go.

@@ -20,22 +20,33 @@ straps, and the thin ones over the two middle north tiles are the L1 buses
 on their way down to the spine. The tile's own picture is
 `runs/tile_routed.png`.
 
-Both levels give `SIGNOFF PASS`: the tile at commit `58dc196`, and the top
-on its hand-off (the eco_branch variant of the closure build's eighth
-attempt, built by the flow of commit `7aa4567`), with 29 checks passing and
-`signoff/pending` empty. One `make signoff` of both levels from an empty
-build folder has not been run in one go (see State).
+The RTL of both levels changed at commit `585d10c` (a tile took an entry of
+kind 3 as a matrix message, and a write to CTRL could complete with the core
+in reset), and the tile's constraints at `2d355b8` (the SRAM's 10% derate
+now reaches its setup and hold checks). The tile is laid out again from
+that RTL and gives `SIGNOFF PASS`. **The top at this RTL is not signed
+off**: its layout was being rebuilt when these figures were written
+(runs/repaired_build.rst), and `signoff/pending` lists its sign-off. The top's
+figures below, and its picture, are those of its last signed-off layout,
+release 1.1, built from the RTL before `585d10c`; the tile's picture is
+of this build.
 
 ## Targets and results
 
 Each figure names the run that made it. Tile sign-off figures are from
-`signoff run signoff/cancale_tile.toml -j 8 --record` on the tile's ECO
-variant at commit `58dc196`. Top figures are from the whole `signoff run
-signoff/cancale_tex.toml -j 10 --record` on the top's eco_branch variant,
-the closure build's eighth attempt, whose databases the flow of commit
-`7aa4567` builds (logs in `build/signoff_runs/top9`), and from the
-project's own checks on the same databases. Both runs are recorded in `runs/signoff.csv`. Earlier top figures
-come from the runs' records in `runs/`.
+`signoff run signoff/cancale_tile.toml -j 3 --record` on the tile's ECO
+variant built from an empty build folder at commit `2d355b8` (the tile's
+sources are unchanged since), with the testbench of `585d10c` (logs in
+`build/signoff_runs/tile`). Top figures are those of release 1.1, from the
+RTL before `585d10c`: the whole `signoff run signoff/cancale_tex.toml -j 10
+--record` on the top's eco_branch variant, the closure build's eighth
+attempt, whose databases the flow of commit `7aa4567` built (logs in
+`build/signoff_runs/top9`, not kept on this machine), and the project's
+own checks on the same databases. Both runs are recorded in
+`runs/signoff.csv`. Earlier top figures come from the runs' records in
+`runs/`. The top's bench rows (throughput, latency, coverage, mutants)
+are from the current RTL (`signoff --only bench,mutants,coverage`, which
+CI runs).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -45,17 +56,17 @@ come from the runs' records in `runs/`.
 | throughput with a 4-cycle L1 | at least 15 pixels per clock | 16.00, 16.00, 15.91 | `test=l1slow` |
 | return-to-pixel latency | at most 16 cycles | 14 | `test=latency` |
 | coverage, top | 90% of lines and branches | 100.0% and 99.1% | top sign-off |
-| coverage, tile | 90% of lines and branches | 98.6% and 97.5% | tile sign-off |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (top, survivors 4, 24 and 90); 27 of 30, 16 of 20 (tile) | top sign-off; tile sign-off |
+| coverage, tile | 90% of lines and branches | 99.2% and 98.5% | tile sign-off |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (top, survivors 4, 24 and 90); 28 of 30, 16 of 20 (tile, survivors 11, 17, 102, 104, 106, 108) | top sign-off; tile sign-off |
 | tile sign-off | SIGNOFF PASS | **PASS**, 28 checks | tile sign-off |
-| tile size | 48,000 cells ceiling | 31,525 synthesised, 32,726 placed | tile sign-off |
-| tile outline | 58% starting utilisation | 79.316 x 100.148 um, 64.9% routed | tile sign-off |
-| tile setup and hold | met in both modes at SS, TT, FF | setup +24.4 ps (func, SS), hold +5.6 ps (SS) | tile sign-off |
-| tile static IR drop | at most 1% | 0.37% at 17.8 mW | tile sign-off |
-| tile clock | skew and clock-pin slew | 259 ps mean arrival at SS, 35 ps skew, 23 ps at port registers, 28 ps clock slew | tile sign-off |
+| tile size | 48,000 cells ceiling | 31,497 synthesised, 33,049 placed | tile sign-off |
+| tile outline | 58% starting utilisation | 79.319 x 100.152 um, 65.4% routed | tile sign-off |
+| tile setup and hold | met in both modes at SS, TT, FF | setup +10.7 ps (func, SS), hold +3.4 ps (SS), +4.8 ps at FF into the SRAM against its derated 55 ps check | tile sign-off |
+| tile static IR drop | at most 1% | 0.37% at 17.9 mW | tile sign-off |
+| tile clock | skew and clock-pin slew | 257.2 ps mean arrival at SS, port registers within 28.0 ps of it, 28.3 ps clock-pin slew at TT | tile sign-off |
 | tile DRC, LVS, router | clean | 0 DRC, LVS pass, 0 router violations | tile sign-off |
-| alignment loop | ten worst paths reported | +159.2 to +395.0 ps at SS, depth 5 to 14, 0% SLVT | `make own-loop-report` |
-| SLVT share, tile | at most 32% of cells | 0.95% (311 of 32,726) | `scripts/vt_share.py` on the tile ECO netlist |
+| alignment loop | ten worst paths reported | +110.7 to +474.9 ps at SS, depth 5 to 12, 0% SLVT | `make own-loop-report` on the tile of this build |
+| SLVT share, tile | at most 32% of cells | 0.87% (286 of 33,049) | `scripts/vt_share.py` on the tile ECO netlist |
 | scan shift, tile | every chain shifts | 2 chains of 1,871 flops pass | `make own-scan-tile` |
 | four-state reset, tile | no control output unknown | pass on the routed netlist | `make own-reset-tile` |
 | top size | 30,000 cells ceiling | 19,457 synthesised (17,798 logic cells); 33,808 placed with taps and repair buffers | top sign-off; `make own-vt-share` |
@@ -163,8 +174,9 @@ tile takes about 3 minutes and the top 4.5.
 
 ## Release
 
-Release 1.1 is commit `ac06d76` (runs/release_1_1.rst): the tile as signed
-off, and the top's hand-off from the closure build's eighth attempt (the
+Release 1.1 is commit `ac06d76` (runs/release_1_1.rst), from the RTL before
+the mends of `585d10c` and the SRAM check derate of `2d355b8`: the tile as
+signed off, and the top's hand-off from the closure build's eighth attempt (the
 eco_branch variant), built by the flow of commit `7aa4567`. Under the
 release bars (`signoff run signoff/NAME.toml --release`) both levels give
 `SIGNOFF PASS`: the tile with 29 checks, the top with 30, and
@@ -189,15 +201,19 @@ fourth to the sixth are not released, and the eighth is release 1.1.
 ## State
 
 RTL freeze is declared at commit `58dc196` (doc/plan.rst). Later RTL changes
-need a reason from a report, a review or a failing test.
+need a reason from a report, a review or a failing test. The RTL changed at
+`585d10c` for two faults that the testbench's runs `test=tile_kind3` and
+`test=ctrl_reset` show on the earlier RTL and that pass on this one.
 
 Closed: the specification and design review, the reference model and its
 cases, the RTL of both levels, the testbench with all its runs passing,
-coverage and mutants, the constraints of both levels by mode, and the tile:
-routed, repaired by a scripted ECO, and signed off with its record. The
+coverage and mutants, the constraints of both levels by mode, and the tile
+at the current RTL: laid out from an empty build folder, repaired by a
+scripted ECO, and signed off with its record (runs/repaired_build.rst). The
 tile's own checks (scan shift, four-state reset on the routed netlist, loop
-report, Vt share) pass. The reset sweep (`make reset-sweep`, 442 runs,
-runs/reset_sweep.rst), the alignment-loop report (runs/loop_report.rst),
+report, Vt share) pass on it. The reset sweep (`make reset-sweep`, 442 runs,
+runs/reset_sweep.rst; passed again on the mended RTL,
+runs/repaired_build.rst), the alignment-loop report (runs/loop_report.rst),
 the hand-off views (`make handoff`) and the integration notes
 (doc/integration.rst) are in place, and CI takes the tile through global
 placement.
@@ -263,13 +279,32 @@ the worst endpoint short, since its leaf could take no delay within the
 window, and stays off the hand-off's path (runs/top_closure.rst, *Eighth
 attempt*).
 
-Open (`signoff/pending` has no row left):
+The current RTL's top build (runs/repaired_build.rst) went on to detailed
+routing after three stopped builds: a path that the mended register file
+adds from `test_mode` to `apb_pready` had no time in the flow's constraints
+and stopped hold repair at its buffer limit; the `tex_ready` pop logic was
+left out of the output stage, 137 um from its pin, because placement had
+put two buffers in front of its first gate (-187.9 ps after the tree); and
+eight beat flags that capture `tex_ready` kept an early clock. After those
+changes the global route's repair read -21.2 ps of setup at SS, and a
+session of its own after the incremental route -37.5 ps, against -14.6 ps
+in the closure build's seventh attempt. Enable trees for `tex_ready` built
+by place were tried and not kept: the worst path gained 18 ps at
+placement, but that build stopped in the tree's hold repair at the buffer
+limit.
 
+Open (`signoff/pending` lists the top's sign-off):
+
+- the top at the current RTL is not signed off: its routed stages and
+  repairs had not finished at this commit, and the figures in the target
+  table are those of release 1.1, whose RTL lacks the two mends. Its
+  setup at the global route (-37.5 ps at SS after the incremental route)
+  starts further from closure than the closure build did, and the
+  `tex_ready` enable nets are the cause (a 31-pin buffer whose wire to one
+  mux takes 96 ps);
 - one clean `make signoff` of both levels from an empty build folder has
-  not been run in one go: the tile's sign-off is from its run at
-  `58dc196`, the top's from the eighth attempt's databases, built stage by
-  stage by the flow of `7aa4567` over earlier sessions (each stage rebuilt
-  when its inputs' content changed);
+  not been run in one go: the tile was built from an empty folder at
+  `2d355b8` with `make tile-views`, and the top stage by stage;
 - the top's margins are thin: setup +3.55 ps at SS behind `tex_ready`, and
   the latest port register 3.4 ps inside the window, both measured from the
   same mean; the `tex_ready` fan-out still runs on long M3 wires, and
