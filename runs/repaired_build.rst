@@ -164,9 +164,24 @@ buffer limit::
     [INFO RSZ-0032] Inserted 5428 hold buffers.
     [ERROR RSZ-0060] Max buffer count reached.
 
-The cause of the hold repair's stop was not found in the session, so the
-script was not kept, and the fourth build's flow went on to detailed
-routing.
+The trial was built again in a copy of the checkout with 3 threads, and
+stopped the same way. At the tree's snapshot (``4_1_tree.odb``, before
+the output register's delays and the repair), a session of its own at FF
+counted fewer hold misses than the fourth build, not more:
+
+==============================  ===============  ===============
+endpoints with hold under 0     fourth build     trial
+==============================  ===============  ===============
+data pins from a tile           1,131            434
+data pins from input ports      383              344
+scan inputs from registers      456              472
+==============================  ===============  ===============
+
+So the stop comes from the repair itself: in the fourth build it inserted 2
+hold buffers for 5,696 endpoints under its 15 ps margin and left -19.8 ps,
+in the trial it went on to the limit. Why the repair takes the two trees so
+differently was not found, so the script was not kept, and the fourth
+build's flow went on to detailed routing.
 
 Not done
 --------
@@ -174,3 +189,14 @@ Not done
 - The top at this RTL is not signed off: its routed stages had not finished
   when this record was written, and ``make signoff`` of both levels has not
   been run in one go.
+
+Next
+----
+
+- Carry the fourth build through its routed repair stages and sign-off,
+  and judge the first ECO's figures against the closure build's (-19.3 ps
+  at SS after its first ECO). The stages were made for misses of about
+  20 ps; the worst paths here are the ``tex_ready`` enable nets.
+- Read the tree stage's hold repair on both trees (which endpoints it
+  skips and why) before the enable trees by place are tried again: they
+  gave the worst ``tex_ready`` path 18 ps at placement.
