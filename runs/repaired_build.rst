@@ -140,9 +140,18 @@ global route overflow           not run      not run      0            0
 ==============================  ===========  ===========  ===========  ===========
 
 The fourth build's global route is the start of detailed routing and of the
-routed repair stages (``make top-views``). The closure build's seventh
-global route read -14.6 ps at this point, so this build starts about 7 ps
-further from closure.
+routed repair stages (``make top-views``). A replay of the fourth build
+from its placement (``make top-views TOP_TILE_VIEWS=placed
+TOP_THREADS=12``) reproduced its tree to the last figure, and detailed
+routing ended clean in 62.7 minutes on 12 threads::
+
+    [INFO DRT-0199]   Number of violations = 0.
+
+The flow's final report of the routed base variant reads -35.87 ps of setup
+at SS (TNS -3044.6 ps), on ``tex_ready`` to ``tex_data[37]``, where the
+closure build's second base route read -16.7 ps (TNS -1651.8 ps). Its
+first routed repair (``make top-eco``) was running when this record was
+written.
 
 Enable trees by place (tried, not kept)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -196,7 +205,8 @@ Next
 - Carry the fourth build through its routed repair stages and sign-off,
   and judge the first ECO's figures against the closure build's (-19.3 ps
   at SS after its first ECO). The stages were made for misses of about
-  20 ps; the worst paths here are the ``tex_ready`` enable nets.
+  20 ps, and the routed base reads -35.87 ps; the worst paths are the
+  ``tex_ready`` enable nets.
 - Read the tree stage's hold repair on both trees (which endpoints it
   skips and why) before the enable trees by place are tried again: they
   gave the worst ``tex_ready`` path 18 ps at placement.

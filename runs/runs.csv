@@ -73,3 +73,4 @@ top_repaired_cts_2,top,clock tree (test_mode to apb_pready bounded; pop gate out
 top_repaired_grt_3,top,global route (pop logic in the output stage by gate depth),-26.4,,1.9,0,,,
 top_repaired_grt_4,top,global route (tex_ready capture registers on the late clock; after the incremental route -37.5 ps in a session of its own),-21.2,,5.9,0,,,
 top_repaired_cts_5_trial,top,clock tree with tex_ready enable trees by place (trial; stopped in hold repair at the buffer limit; script not kept),-19.4,,,,,,
+top_repaired_route,top,detailed route and final report (fourth build; base; 62.7 minutes on 12 threads),-35.87,-3044.56,,0,0,,

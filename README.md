@@ -295,13 +295,14 @@ limit.
 
 Open (`signoff/pending` lists the top's sign-off):
 
-- the top at the current RTL is not signed off: its routed stages and
-  repairs had not finished at this commit, and the figures in the target
-  table are those of release 1.1, whose RTL lacks the two mends. Its
-  setup at the global route (-37.5 ps at SS after the incremental route)
-  starts further from closure than the closure build did, and the
-  `tex_ready` enable nets are the cause (a 31-pin buffer whose wire to one
-  mux takes 96 ps);
+- the top at the current RTL is not signed off: it is routed with no
+  router violation, but its routed repair stages had not finished at this
+  commit, and the figures in the target table are those of release 1.1,
+  whose RTL lacks the two mends. The routed base reads -35.87 ps of setup
+  at SS in the flow's final report (-16.7 ps in the closure build), at the
+  global route -37.5 ps after the incremental route, and the `tex_ready`
+  enable nets are the cause (a 31-pin buffer whose wire to one mux takes
+  96 ps);
 - one clean `make signoff` of both levels from an empty build folder has
   not been run in one go: the tile was built from an empty folder at
   `2d355b8` with `make tile-views`, and the top stage by stage;
