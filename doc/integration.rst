@@ -202,8 +202,11 @@ through synchronisers inside the block, so its rising edge needs no
 alignment to either clock. The block's constraints bound each reset pin by
 one core period to every synchroniser and to the outputs that it forces low,
 with no hold check. ``rst_n`` also takes ``apb_pready`` low during a
-``CTRL`` write, and that path is bounded by the ``pclk`` period less the
-port's 5 ns output delay.
+``CTRL`` write. With ``test_mode`` at 0 that path runs through the
+``pclk`` reset synchroniser's asynchronous clear, an arc that static timing
+does not trace, so sign-off does not bound it; the layout flow, which
+leaves ``test_mode`` free, bounds the path through the synchroniser's scan
+bypass by the ``pclk`` period less the port's 5 ns output delay.
 
 The L1 must be reset with ``rst_n``. A core reset clears the L1's queue of
 this block's requests and its count of unused credits, since the block's

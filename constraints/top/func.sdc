@@ -81,6 +81,14 @@ if {[info exists ::env(SCAN_CONTROLS_FREE)]} {
   # bypass, a path that ends outside after the port's 5 ns output delay, so
   # it gets the whole shift period
   set_max_delay 10000 -from [get_ports test_mode] -to [get_ports apb_pready]
+  # The core reset takes apb_pready low during an open CTRL write, on the APB
+  # side. With test_mode free, rst_n reaches apb_pready through the same
+  # bypass, and a fall of rst_n at a pclk edge has the time of a path that
+  # the edge launches: the pclk period less the port's 5 ns output delay.
+  # With test_mode held at 0, as in sign-off's modes, the only path left is
+  # the synchroniser's asynchronous clear, an arc that the timer does not
+  # trace, so the bound has no path there and stands in this branch alone.
+  set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports apb_pready]
 } else {
   # The chains carry no data while scan_en is held at 0, so their ports are
   # bounded like asynchronous pins here, and shift mode times them.
@@ -96,10 +104,6 @@ if {[info exists ::env(SCAN_CONTROLS_FREE)]} {
 # pin to every synchroniser and to the outputs that the core reset forces low.
 set_max_delay 938 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
-# The core reset also takes apb_pready low during an open CTRL write, on the
-# APB side: a fall of rst_n at a pclk edge has the time of a path that the
-# edge launches, the pclk period less the port's 5 ns output delay.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports apb_pready]
 
 # clock crossings
 # Every path between clk and pclk ends on a two-flop synchroniser or on the
