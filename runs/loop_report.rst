@@ -20,7 +20,7 @@ Run
 ---
 
 ===============  ================================================================
-checkout         ``42b34cd``
+checkout         ``ba383e9``
 netlist          ``build/tile/results/asap7/cancale_tile/eco/6_final.v``
 parasitics       ``build/tile/results/asap7/cancale_tile/eco/6_final.spef``
 constraints      ``constraints/tile/func.sdc``

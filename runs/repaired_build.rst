@@ -192,6 +192,78 @@ in the trial it went on to the limit. Why the repair takes the two trees so
 differently was not found, so the script was not kept, and the fourth
 build's flow went on to detailed routing.
 
+Rebuild from an empty build folder
+----------------------------------
+
+The build folder of the runs above did not survive a change of machine, so
+both levels were built again from an empty build folder at commit
+``ba383e9``, whose tile sources are those of ``2d355b8`` and whose top flow
+runs the same commands (its one change moves a sign-off exception, see
+below).
+
+Tile
+~~~~
+
+``make tile-views NUM_CORES=12`` took 47 minutes to the views (synthesis 2,
+floorplan and placement 8, clock tree 2, global route 5, detailed route 23,
+final report and ECO 6) and repeated the first build to the last figure:
+the flow's final report read -2.46 ps of setup, and the ECO swapped the
+same 11 cells::
+
+    [INFO FLW-0970] 11 cells swapped, no wire changed
+    worst slack max 7.1
+
+``signoff run signoff/cancale_tile.toml -j 3 --record`` on the ECO variant
+gave ``SIGNOFF PASS cancale_tile: 28 passed`` (logs in
+``build/signoff_runs/tile``), and ``--record`` left ``runs/signoff.csv``
+unchanged: every figure equals the first build's (setup +10.7 ps and hold
++3.4 ps at SS, 31,497 synthesised cells, 17.863 mW). ``make
+own-scan-tile``, ``make own-reset-tile`` and ``make own-loop-report`` pass
+on it, and ``scripts/vt_share.py`` gives 0.87% SLVT (286 of 33,049).
+
+Top
+~~~
+
+``make top-views TOP_TILE_VIEWS=placed TOP_THREADS=12`` started from the
+rebuilt tile's views and repeated the fourth build: the tree's hold repair
+found the same 5,696 endpoints and inserted 2 hold buffers, and the routed
+base's final report read the same -35.87 ps of setup at SS (TNS -3044.56
+ps). From synthesis to the routed base took 1 hour 51 minutes: synthesis,
+floorplan and placement 6 minutes, clock tree 6, global route with its
+repair 34 (25 of them in ``repair_timing``), detailed route 59 (56 in the
+router), final report and merged GDS 6.
+
+The sign-off command's own checks were run on the routed base, with a copy
+of the top's sign-off configuration whose layout files are those of the
+base variant (``--only`` size, structure, equiv, crossings, placement,
+grid, macros, parasitics, corners, lvs, exceptions, constrained, sdc,
+slack, clocks, electrical, levels; ``-j 3``; logs in
+``build/signoff_runs/tex_base``). Fifteen pass, LVS, equivalence with the
+synthesised netlist and the clocks among them. Two fail, as the routed
+repair stages are there to mend::
+
+    FAIL  electrical   7 of 13 items passed
+        fail slew/func/SS: 18 pins over; worst hold15764/A 0.4571 ns (at most 0.32)
+    FAIL  slack        25 of 33 items passed
+        fail output_setup/func/SS: -0.019805 ns (at least 0), ... to l1_req_data[11]
+        fail setup/func/SS: -0.033354 ns (at least 0), tex_ready to u_pixel_collector.tex_data[37]$_DFFE_PP_/D;
+             342 of 17112 endpoints miss
+        fail hold/func/SS: -0.010999 ns (at least 0), l1_ret_data[360] to u_return_router.gen_return_word[5].u_word.q[40]$_DFF_P_/D
+
+An earlier run of these checks on the first machine's routed base (the
+same final report), with the constraints before ``ba383e9``, had failed
+``exceptions`` as well: the bound of
+``set_max_delay`` from ``rst_n`` to ``apb_pready`` matched no path in
+either mode. With ``test_mode`` held at 0 that path runs through the
+``pclk`` core reset synchroniser's asynchronous clear, which static timing
+does not trace; it exists only through the scan bypass, where the flow
+leaves ``test_mode`` free. Commit ``ba383e9`` moves the bound into the
+constraints' branch for free scan controls, so the flow reads the same
+commands as before (a trace of the commands that the flow's reading of
+``constraints/top/func.sdc`` gives was the same before and after) and
+sign-off no longer reads the bound; ``exceptions`` and ``constrained``
+pass above.
+
 Not done
 --------
 

@@ -74,3 +74,7 @@ top_repaired_grt_3,top,global route (pop logic in the output stage by gate depth
 top_repaired_grt_4,top,global route (tex_ready capture registers on the late clock; after the incremental route -37.5 ps in a session of its own),-21.2,,5.9,0,,,
 top_repaired_cts_5_trial,top,clock tree with tex_ready enable trees by place (trial; stopped in hold repair at the buffer limit; script not kept),-19.4,,,,,,
 top_repaired_route,top,detailed route and final report (fourth build; base; 62.7 minutes on 12 threads),-35.87,-3044.56,,0,0,,
+tile_rebuild_eco,tile,rebuilt from an empty build folder at ba383e9 (make tile-views NUM_CORES=12; 47 minutes; final report -2.46 ps; 11 cells to SLVT; figures equal to the first build's),7.1,0.0,,0,0,,
+tile_rebuild_signoff,tile,sign-off of the rebuilt tile (signoff run signoff/cancale_tile.toml -j 3 --record; build/signoff_runs/tile; SIGNOFF PASS with 28 checks; runs/signoff.csv unchanged),10.7,0.0,3.4,,0,4613,33049
+top_rebuild_route,top,rebuilt from the rebuilt tile's views at ba383e9 (make top-views; detailed route and final report of the base; 1 hour 51 minutes from synthesis; figures equal to the fourth build's),-35.87,-3044.56,,0,0,,
+top_rebuild_base_checks,top,sign-off command's checks on the routed base (scratch configuration on the base variant; 17 checks; 15 pass; slack and electrical fail; build/signoff_runs/tex_base),-33.35,,-11.0,,,4864,

@@ -35,9 +35,10 @@ of this build.
 
 Each figure names the run that made it. Tile sign-off figures are from
 `signoff run signoff/cancale_tile.toml -j 3 --record` on the tile's ECO
-variant built from an empty build folder at commit `2d355b8` (the tile's
-sources are unchanged since), with the testbench of `585d10c` (logs in
-`build/signoff_runs/tile`). Top figures are those of release 1.1, from the
+variant built from an empty build folder at commit `2d355b8`, and again
+from an empty build folder at `ba383e9` (the tile's sources are unchanged
+since `2d355b8`), with the same figures to the last digit, with the
+testbench of `585d10c` (logs in `build/signoff_runs/tile`). Top figures are those of release 1.1, from the
 RTL before `585d10c`: the whole `signoff run signoff/cancale_tex.toml -j 10
 --record` on the top's eco_branch variant, the closure build's eighth
 attempt, whose databases the flow of commit `7aa4567` built (logs in
@@ -302,10 +303,19 @@ Open (`signoff/pending` lists the top's sign-off):
   at SS in the flow's final report (-16.7 ps in the closure build), at the
   global route -37.5 ps after the incremental route, and the `tex_ready`
   enable nets are the cause (a 31-pin buffer whose wire to one mux takes
-  96 ps);
+  96 ps). The sign-off command's checks on the routed base (a scratch
+  copy of the configuration pointed at the base variant, 17 checks) pass
+  15, LVS and equivalence among them, and fail slack (setup -33.4 ps at
+  SS on 342 endpoints, hold -11.0 ps, output setup -19.8 ps) and
+  electrical (18 signal pins over the slew limit at SS), which the routed
+  repair stages are there to mend (runs/repaired_build.rst);
 - one clean `make signoff` of both levels from an empty build folder has
   not been run in one go: the tile was built from an empty folder at
-  `2d355b8` with `make tile-views`, and the top stage by stage;
+  `2d355b8` and at `ba383e9` with `make tile-views`, and the top with
+  `make top-views`; from an empty build folder the tile takes 47 minutes
+  to its views and the top about 1.8 hours to its routed base, and each of
+  the top's four full detailed routes (the base and three routed repairs)
+  takes about an hour on 12 threads (runs/repaired_build.rst);
 - the top's margins are thin: setup +3.55 ps at SS behind `tex_ready`, and
   the latest port register 3.4 ps inside the window, both measured from the
   same mean; the `tex_ready` fan-out still runs on long M3 wires, and
