@@ -264,6 +264,29 @@ commands as before (a trace of the commands that the flow's reading of
 sign-off no longer reads the bound; ``exceptions`` and ``constrained``
 pass above.
 
+Routed repairs
+~~~~~~~~~~~~~~
+
+``make top-views`` goes on from the routed base through the six routed
+repair stages (*Building and testing* in the README) to the views. The
+first routed repair (``make top-eco``, 90 minutes, 72 of them in the full
+detailed route) repeated the first machine's run: on the flow's own
+extraction at SS it read, before and after its repairs::
+
+    [INFO FLW-0980] with the parasitics for the repair: setup -26.4 ps, hold -8.8 ps, 18 slew and 0 capacitance misses
+    [INFO FLW-0980] after hold repair: setup -0.1 ps, hold 10.0 ps, 0 slew and 0 capacitance misses
+    [INFO FLW-0966] 481 output register flops to SLVT
+    [INFO FLW-0964] 9 of 35 leaves delayed, reference u_request_arbiter.gen_queue[4].u_queue.write_pointer$_SDFF_PN0_/CLK
+    [INFO FLW-0982] 199 cells added, 746 cells resized or moved, 0 removed
+    [INFO DRT-0199]   Number of violations = 0.
+
+Every signal net was routed again (1,925 of them changed), and the final
+report of the eco variant reads -20.73 ps of setup at SS (TNS -219.99 ps),
+against -19.3 ps after the closure build's first ECO. Its worst path runs
+from ``tex_ready`` through the enable buffer ``place9404`` (BUFx24, 16
+loads) and ``place9390`` to ``pix_credit``, whose last wire, to
+``_29742_``, takes 63.8 ps.
+
 Not done
 --------
 

@@ -78,3 +78,4 @@ tile_rebuild_eco,tile,rebuilt from an empty build folder at ba383e9 (make tile-v
 tile_rebuild_signoff,tile,sign-off of the rebuilt tile (signoff run signoff/cancale_tile.toml -j 3 --record; build/signoff_runs/tile; SIGNOFF PASS with 28 checks; runs/signoff.csv unchanged),10.7,0.0,3.4,,0,4613,33049
 top_rebuild_route,top,rebuilt from the rebuilt tile's views at ba383e9 (make top-views; detailed route and final report of the base; 1 hour 51 minutes from synthesis; figures equal to the fourth build's),-35.87,-3044.56,,0,0,,
 top_rebuild_base_checks,top,sign-off command's checks on the routed base (scratch configuration on the base variant; 17 checks; 15 pass; slack and electrical fail; build/signoff_runs/tex_base),-33.35,,-11.0,,,4864,
+top_rebuild_eco,top,first routed repair of the rebuilt top (make top-eco; 90 minutes; 481 output flops to SLVT; 9 of 35 leaves delayed; 199 cells added; full detailed route in 72 minutes; figures equal to the first machine's),-20.73,-219.99,,,0,,

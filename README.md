@@ -308,7 +308,9 @@ Open (`signoff/pending` lists the top's sign-off):
   15, LVS and equivalence among them, and fail slack (setup -33.4 ps at
   SS on 342 endpoints, hold -11.0 ps, output setup -19.8 ps) and
   electrical (18 signal pins over the slew limit at SS), which the routed
-  repair stages are there to mend (runs/repaired_build.rst);
+  repair stages are there to mend. The first routed repair (`make
+  top-eco`) reads -20.73 ps of setup at SS in the flow's final report
+  (runs/repaired_build.rst);
 - one clean `make signoff` of both levels from an empty build folder has
   not been run in one go: the tile was built from an empty folder at
   `2d355b8` and at `ba383e9` with `make tile-views`, and the top with
