@@ -287,6 +287,42 @@ from ``tex_ready`` through the enable buffer ``place9404`` (BUFx24, 16
 loads) and ``place9390`` to ``pix_credit``, whose last wire, to
 ``_29742_``, takes 63.8 ps.
 
+The second repair (``make top-eco-fix``, 70 minutes, 59 of them in the
+full detailed route) judged the eco variant on its own extraction at three
+corners::
+
+    [INFO FLW-0950] as routed by the first ECO: slow setup -20.7 hold 16.5 ps; typical setup 40.2 hold 12.8 ps; fast setup 74.7 hold 6.4 ps; 13 slew misses
+    [INFO FLW-0929] 7 buffers sized up
+    [INFO FLW-0945] _29742_/A: 63.8 ps of wire from place9390/Y, on the path to u_pixel_collector.pix_credit$_SDFF_PN0_/D
+    [INFO FLW-0945] wire13558/A: 70.9 ps of wire from wire13559/Y, on the path to u_return_router.route_tile[16][2]$_DFFE_PP_/D
+    [INFO FLW-0944] 2 wire buffers, 0 clock driver copies
+    [INFO FLW-0959] 2 clock leaf delay buffers
+    [INFO FLW-0956] 39 nets in the closed strips to be routed again
+    [INFO FLW-0942] 0 nets left with over 20 um of guide on M3 or M5 in a north channel after the global route
+    [INFO DRT-0199]   Number of violations = 0.
+
+Three output register leaves that were short of setup took no delay
+buffer (``FLW-0957`` on ``clknet_leaf_24_clk_regs``, ``_25_`` and
+``_26_``): the stage delays a leaf only where no clock gate or further
+clock buffer hangs on it, since the registers behind that buffer would
+move unweighed, and each of these leaves drives a clock buffer that the
+first repair added for the output register (``eco_output_clock_823886``,
+``_723885`` and ``_623884``, read on the eco variant's database). The
+final report of the eco_fix variant reads -7.17 ps of setup at SS (TNS
+-29.73 ps).
+
+The threshold-voltage swaps (``make top-eco-swap``, 7 minutes, no wire
+changed) took 16 cells on paths short of setup to SLVT::
+
+    [INFO FLW-0933] 16 cells to SLVT, 0 to LVT
+    [INFO FLW-0936] after the swaps: slow setup -7.2 hold 6.7 ps; typical setup 65.6 hold 4.9 ps; fast setup 102.7 hold 0.9 ps; 0 slew misses
+
+The final report of the eco_swap variant reads -7.17 ps at SS (TNS
+-28.21 ps), now on ``tex_ready`` to ``tex_data[451]``, a register on
+``clknet_leaf_24_clk_regs``, one of the three leaves that the second
+repair could not delay. The last repair (``make top-eco-trim``) puts a
+clock delay buffer in front of single registers in that case.
+
 Not done
 --------
 

@@ -79,3 +79,5 @@ tile_rebuild_signoff,tile,sign-off of the rebuilt tile (signoff run signoff/canc
 top_rebuild_route,top,rebuilt from the rebuilt tile's views at ba383e9 (make top-views; detailed route and final report of the base; 1 hour 51 minutes from synthesis; figures equal to the fourth build's),-35.87,-3044.56,,0,0,,
 top_rebuild_base_checks,top,sign-off command's checks on the routed base (scratch configuration on the base variant; 17 checks; 15 pass; slack and electrical fail; build/signoff_runs/tex_base),-33.35,,-11.0,,,4864,
 top_rebuild_eco,top,first routed repair of the rebuilt top (make top-eco; 90 minutes; 481 output flops to SLVT; 9 of 35 leaves delayed; 199 cells added; full detailed route in 72 minutes; figures equal to the first machine's),-20.73,-219.99,,,0,,
+top_rebuild_eco_fix,top,second routed repair of the rebuilt top (make top-eco-fix; 70 minutes; 7 buffers sized up; 2 wire buffers; 2 clock leaf delay buffers; 39 channel nets routed again; full detailed route in 59 minutes),-7.17,-29.73,,,0,,
+top_rebuild_eco_swap,top,threshold-voltage swaps on the rebuilt top (make top-eco-swap; 7 minutes; 16 cells to SLVT; no wire changed; worst tex_ready to tex_data[451] on a leaf that took no delay),-7.17,-28.21,0.9,,0,,

@@ -308,9 +308,12 @@ Open (`signoff/pending` lists the top's sign-off):
   15, LVS and equivalence among them, and fail slack (setup -33.4 ps at
   SS on 342 endpoints, hold -11.0 ps, output setup -19.8 ps) and
   electrical (18 signal pins over the slew limit at SS), which the routed
-  repair stages are there to mend. The first routed repair (`make
-  top-eco`) reads -20.73 ps of setup at SS in the flow's final report
-  (runs/repaired_build.rst);
+  repair stages are there to mend. In the flow's final reports at SS the
+  first routed repair (`make top-eco`) reads -20.73 ps of setup, the
+  second (`make top-eco-fix`) -7.17 ps and the swaps (`make
+  top-eco-swap`) -7.17 ps (TNS -28.21 ps), on `tex_ready` to a register
+  whose clock leaf took no delay; the last three stages had not finished
+  when this was written (runs/repaired_build.rst);
 - one clean `make signoff` of both levels from an empty build folder has
   not been run in one go: the tile was built from an empty folder at
   `2d355b8` and at `ba383e9` with `make tile-views`, and the top with
