@@ -323,21 +323,79 @@ The final report of the eco_swap variant reads -7.17 ps at SS (TNS
 repair could not delay. The last repair (``make top-eco-trim``) puts a
 clock delay buffer in front of single registers in that case.
 
+The last repair (``make top-eco-trim``, 57 minutes, 44 of them in the
+full detailed route) gave 17 registers a clock delay (the 8 output
+registers short of setup among them, ``tex_data[451]`` estimated from -7.2
+to +7.1 ps), with 4 hold delays on their data pins, put 31 hold delays on
+data pins fed from input ports, and took one cell to LVT for input hold::
+
+    [INFO FLW-0894] 17 register clock delays, with 4 hold delays on their data pins
+    [INFO FLW-0891] 31 input hold delays
+    [INFO FLW-0878] u_pixel_collector.tex_data[169]$_DFFE_PP_/D: place9341 to LVT, hold at fast 8.1 to 9.8 ps, setup through it 6.9 ps
+    [INFO FLW-0884] 52 cells added, 0 cells moved
+    [INFO DRT-0199]   Number of violations = 0.
+
+The final report of the eco_trim variant reads -7.97 ps of setup at SS,
+with TNS -67.41 ps against -28.21 ps before. The new worst path is that
+swap's: ``place9341`` is a BUFx12f with 60 loads on the ``tex_ready``
+enable, and as LVT it drives a 47.8 ps wire at 150 ps of slew::
+
+    tex_ready (in)        1157.98
+    _23796_/Y  OAI21x1    1245.94
+    place9354/Y BUFx6f    1274.47
+    place9341/Y BUFx12f_L 1306.43   60 loads
+    _26732_/A2 AOI21x1    1354.23   47.8 ps of wire
+    tex_data[151]/D       1391.12   required 1383.14, slack -7.97
+
+The stage weighed setup through the swapped cell at +6.9 ps on the swap
+stage's extraction, with the wires as they were; after the full detailed
+route the same cell's paths read 15 ps less. The stage weighs a swap on
+a cell with many loads against the same margin (4 ps) as any other.
+
+The threshold-voltage swaps after it (``make top-eco-vt``) stopped on
+their own guard, which fails the stage where setup at a corner ends worse
+than it began::
+
+    [INFO FLW-0868] source database as read: slow setup -8.0 hold 21.5 ps; typical setup 58.8 hold 13.2 ps; fast setup 92.6 hold 4.1 ps; 0 slew misses
+    [INFO FLW-0856] _26876_: AOI21x1 to SLVT, u_pixel_collector.tex_data[135]$_DFFE_PP_/D from -1.6 to 1.2 ps
+    ...
+    [INFO FLW-0868] after the setup swaps: slow setup -8.1 hold 21.5 ps; typical setup 58.7 hold 13.2 ps; fast setup 92.4 hold 4.1 ps; 0 slew misses
+    [ERROR FLW-0858] setup at slow ends at -8.1 ps
+
+No swap reached the worst path through ``place9341``, which the stage
+keeps at LVT since it holds ``tex_data[169]`` from an input port. Why the
+worst path lost 0.1 ps was not looked into; the swapped gates may load
+the same enable net. The stage wrote no database, so ``make top-views``
+stopped there, and the branch skew stage, the views and the top's
+sign-off did not run on this build.
+
 Not done
 --------
 
-- The top at this RTL is not signed off: its routed stages had not finished
-  when this record was written, and ``make signoff`` of both levels has not
-  been run in one go.
+- The top at this RTL is not signed off. On the rebuild, the routed
+  repairs read -20.73, -7.17 and -7.17 ps of setup at SS in the flow's
+  final reports (eco, eco_fix, eco_swap), the last repair -7.97 ps, and
+  the threshold-voltage swaps after it stopped on their guard, so no
+  eco_vt or eco_branch variant exists and the top's sign-off was not run.
+- ``make signoff`` of both levels has not been run in one go.
 
 Next
 ----
 
-- Carry the fourth build through its routed repair stages and sign-off,
-  and judge the first ECO's figures against the closure build's (-19.3 ps
-  at SS after its first ECO). The stages were made for misses of about
-  20 ps, and the routed base reads -35.87 ps; the worst paths are the
-  ``tex_ready`` enable nets.
+- The last repair (``flow/top/eco_trim.tcl``) weighs an input-hold swap
+  to LVT by the setup through the cell before the reroute, at the same
+  4 ps margin as any other change; its one swap, ``place9341`` on the
+  ``tex_ready`` enable with 60 loads, was weighed at +6.9 ps and its paths
+  read -7.97 ps after the reroute.
+  Such a swap needs a margin that covers the reroute's movement on a
+  cell with many loads, or a hold delay at the endpoint instead; then the
+  stage runs again from the eco_swap variant (about an hour), and the
+  swaps, the branch skew and sign-off follow.
+- Read why the swap stage's setup swaps cost the worst path 0.1 ps.
+- The routed base starts further from closure than the closure build did
+  (-35.87 ps against -16.7 ps), on the ``tex_ready`` enable nets;
+  building that fan-out by design before the clock tree is the full
+  build's fix (runs/top_closure.rst, *Next*).
 - Read the tree stage's hold repair on both trees (which endpoints it
   skips and why) before the enable trees by place are tried again: they
   gave the worst ``tex_ready`` path 18 ps at placement.

@@ -81,3 +81,5 @@ top_rebuild_base_checks,top,sign-off command's checks on the routed base (scratc
 top_rebuild_eco,top,first routed repair of the rebuilt top (make top-eco; 90 minutes; 481 output flops to SLVT; 9 of 35 leaves delayed; 199 cells added; full detailed route in 72 minutes; figures equal to the first machine's),-20.73,-219.99,,,0,,
 top_rebuild_eco_fix,top,second routed repair of the rebuilt top (make top-eco-fix; 70 minutes; 7 buffers sized up; 2 wire buffers; 2 clock leaf delay buffers; 39 channel nets routed again; full detailed route in 59 minutes),-7.17,-29.73,,,0,,
 top_rebuild_eco_swap,top,threshold-voltage swaps on the rebuilt top (make top-eco-swap; 7 minutes; 16 cells to SLVT; no wire changed; worst tex_ready to tex_data[451] on a leaf that took no delay),-7.17,-28.21,0.9,,0,,
+top_rebuild_eco_trim,top,last routed repair of the rebuilt top (make top-eco-trim; 57 minutes; 17 register clock delays; 31 input hold delays; place9341 to LVT for input hold; full detailed route in 44 minutes; worst tex_ready to tex_data[151] through place9341),-7.97,-67.41,,,0,,
+top_rebuild_eco_vt_stopped,top,threshold-voltage swaps on the rebuilt top (make top-eco-vt; stopped on the stage's guard FLW-0858: setup at slow from -8.0 to -8.1 ps; no database written),,,,,,,

@@ -25,8 +25,9 @@ kind 3 as a matrix message, and a write to CTRL could complete with the core
 in reset), and the tile's constraints at `2d355b8` (the SRAM's 10% derate
 now reaches its setup and hold checks). The tile is laid out again from
 that RTL and gives `SIGNOFF PASS`. **The top at this RTL is not signed
-off**: its layout was being rebuilt when these figures were written
-(runs/repaired_build.rst), and `signoff/pending` lists its sign-off. The top's
+off**: its rebuild is routed and repaired to -7.97 ps of setup at SS,
+and its repair stages stopped before the hand-off variant
+(runs/repaired_build.rst); `signoff/pending` lists its sign-off. The top's
 figures below, and its picture, are those of its last signed-off layout,
 release 1.1, built from the RTL before `585d10c`; the tile's picture is
 of this build.
@@ -297,8 +298,8 @@ limit.
 Open (`signoff/pending` lists the top's sign-off):
 
 - the top at the current RTL is not signed off: it is routed with no
-  router violation, but its routed repair stages had not finished at this
-  commit, and the figures in the target table are those of release 1.1,
+  router violation, but its routed repair stages stopped before the
+  hand-off variant (see below), and the figures in the target table are those of release 1.1,
   whose RTL lacks the two mends. The routed base reads -35.87 ps of setup
   at SS in the flow's final report (-16.7 ps in the closure build), at the
   global route -37.5 ps after the incremental route, and the `tex_ready`
@@ -312,8 +313,14 @@ Open (`signoff/pending` lists the top's sign-off):
   first routed repair (`make top-eco`) reads -20.73 ps of setup, the
   second (`make top-eco-fix`) -7.17 ps and the swaps (`make
   top-eco-swap`) -7.17 ps (TNS -28.21 ps), on `tex_ready` to a register
-  whose clock leaf took no delay; the last three stages had not finished
-  when this was written (runs/repaired_build.rst);
+  whose clock leaf took no delay. The last repair (`make top-eco-trim`)
+  reads -7.97 ps (TNS -67.41 ps): its one input-hold swap to LVT,
+  `place9341` on the `tex_ready` enable with 60 loads, was weighed at
+  +6.9 ps before the reroute. The threshold-voltage swaps after it (`make
+  top-eco-vt`) stopped on their own guard (setup -8.0 to -8.1 ps at SS,
+  FLW-0858), so this build has no eco_vt or eco_branch variant and the
+  top's sign-off was not run on it; the input-hold swap's margin is the
+  next change (runs/repaired_build.rst, *Next*);
 - one clean `make signoff` of both levels from an empty build folder has
   not been run in one go: the tile was built from an empty folder at
   `2d355b8` and at `ba383e9` with `make tile-views`, and the top with
