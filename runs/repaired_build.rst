@@ -363,9 +363,11 @@ than it began::
     [ERROR FLW-0858] setup at slow ends at -8.1 ps
 
 No swap reached the worst path through ``place9341``, which the stage
-keeps at LVT since it holds ``tex_data[169]`` from an input port. Why the
-worst path lost 0.1 ps was not looked into; the swapped gates may load
-the same enable net. The stage wrote no database, so ``make top-views``
+keeps at LVT since it holds ``tex_data[169]`` from an input port. Two
+of the 19 gates swapped, ``_26876_`` and ``_26998_``, are loads of
+``place9341``'s net (``net9340``, 61 pins, read on the eco_trim
+database), so their swap adds load to the worst path's driver; that this
+accounts for the 0.1 ps was not timed. The stage wrote no database, so ``make top-views``
 stopped there, and the branch skew stage, the views and the top's
 sign-off did not run on this build.
 
@@ -391,7 +393,10 @@ Next
   cell with many loads, or a hold delay at the endpoint instead; then the
   stage runs again from the eco_swap variant (about an hour), and the
   swaps, the branch skew and sign-off follow.
-- Read why the swap stage's setup swaps cost the worst path 0.1 ps.
+- The swap stage's setup swaps can load the driver of a worse path than
+  the one that they mend (above); its guard stops the stage there, and
+  the choice of swaps does not yet weigh the other paths through the
+  swapped gate's driver.
 - The routed base starts further from closure than the closure build did
   (-35.87 ps against -16.7 ps), on the ``tex_ready`` enable nets;
   building that fan-out by design before the clock tree is the full
