@@ -50,16 +50,16 @@ then stays busy until ``clk`` runs.
 Span request
 ------------
 
-=========  ============  ===================================================
-bits       field         meaning
-=========  ============  ===================================================
-15:0       ``x``         first pixel, bit 0 ignored (taken as 0)
-31:16      ``y``         row
-47:32      ``length``    pixels, bit 0 ignored (taken as 0)
-49:48      ``surface``   surface descriptor index 0 to 3
-50         ``group_end`` closes the group after this span
-95:51      reserved      ignored
-=========  ============  ===================================================
+=========  =============  ===================================================
+bits       field          meaning
+=========  =============  ===================================================
+15:0       ``x``          first pixel, bit 0 ignored (taken as 0)
+31:16      ``y``          row
+47:32      ``length``     pixels, bit 0 ignored (taken as 0)
+49:48      ``surface``    surface descriptor index 0 to 3
+50         ``group_end``  closes the group after this span
+95:51      reserved       ignored
+=========  =============  ===================================================
 
 Spans form groups. A group ends after its eighth span, or after a span with
 ``group_end`` set. Span n of a group (n from 0) is converted by tile n. The
@@ -90,17 +90,17 @@ bits 47:6). The pitch P is given in 64-byte units.
 
 Formats:
 
-======  ===============  ====================================================
-code    format           bytes of pixel pair k (pixels 2k, 2k+1) in a row
-======  ===============  ====================================================
-0       packed 8-bit     bytes 4k to 4k+3: Y0, Cb, Y1, Cr
-1       packed 10-bit    16-byte groups of six pixels, see below
-2       two-plane 10-bit luma plane: bytes 4k to 4k+3 hold Y0 and Y1 as
-                         16-bit little-endian words; chroma plane: bytes 4k
-                         to 4k+3 hold Cb and Cr likewise. The sample is in
-                         bits 15:6 of its word, bits 5:0 are ignored.
+======  ================  ====================================================
+code    format            bytes of pixel pair k (pixels 2k, 2k+1) in a row
+======  ================  ====================================================
+0       packed 8-bit      bytes 4k to 4k+3: Y0, Cb, Y1, Cr
+1       packed 10-bit     16-byte groups of six pixels, see below
+2       two-plane 10-bit  luma plane: bytes 4k to 4k+3 hold Y0 and Y1 as
+                          16-bit little-endian words; chroma plane: bytes 4k
+                          to 4k+3 hold Cb and Cr likewise. The sample is in
+                          bits 15:6 of its word, bits 5:0 are ignored.
 3       as code 0
-======  ===============  ====================================================
+======  ================  ====================================================
 
 The packed 10-bit format stores pixels 6g to 6g+5 in bytes 16g to 16g+15 as
 four little-endian 32-bit words w0 to w3, each with three 10-bit components
@@ -214,25 +214,25 @@ address whose two low bits are not zero is not listed. Reserved bits read
 as 0 and are ignored on writes, and a write to STATUS is ignored without an
 error.
 
-==============  ============  ====  ===========================================
-address         name          type  fields
-==============  ============  ====  ===========================================
-0x000           CTRL          W     0: COMMIT, write 1 to commit the shadow set
-0x004           STATUS        R     0: COMMIT_BUSY, 1: DEFAULTS, 2: GROUP_ERROR
-0x100 + 0x20s   SURF_FORMAT   RW    1:0 format, 4: layout (1 tiled)
-0x104 + 0x20s   SURF_BASE0_LO RW    31:0 plane 0 line address bits 31:0
-0x108 + 0x20s   SURF_BASE0_HI RW    9:0 plane 0 line address bits 41:32
-0x10C + 0x20s   SURF_BASE1_LO RW    31:0 plane 1 (chroma) line address 31:0
-0x110 + 0x20s   SURF_BASE1_HI RW    9:0 plane 1 line address bits 41:32
-0x114 + 0x20s   SURF_PITCH    RW    15:0 pitch in 64-byte units
-0x200 + 4k      MATRIX_COEF   RW    15:0 coefficient k, signed, 12 fraction bits
-0x240           IN_OFFSET_Y   RW    9:0
-0x244           IN_OFFSET_CB  RW    9:0
-0x248           IN_OFFSET_CR  RW    9:0
-0x250           OUT_OFFSET_R  RW    11:0 signed
-0x254           OUT_OFFSET_G  RW    11:0 signed
-0x258           OUT_OFFSET_B  RW    11:0 signed
-==============  ============  ====  ===========================================
+==============  =============  ====  ===========================================
+address         name           type  fields
+==============  =============  ====  ===========================================
+0x000           CTRL           W     0: COMMIT, write 1 to commit the shadow set
+0x004           STATUS         R     0: COMMIT_BUSY, 1: DEFAULTS, 2: GROUP_ERROR
+0x100 + 0x20s   SURF_FORMAT    RW    1:0 format, 4: layout (1 tiled)
+0x104 + 0x20s   SURF_BASE0_LO  RW    31:0 plane 0 line address bits 31:0
+0x108 + 0x20s   SURF_BASE0_HI  RW    9:0 plane 0 line address bits 41:32
+0x10C + 0x20s   SURF_BASE1_LO  RW    31:0 plane 1 (chroma) line address 31:0
+0x110 + 0x20s   SURF_BASE1_HI  RW    9:0 plane 1 line address bits 41:32
+0x114 + 0x20s   SURF_PITCH     RW    15:0 pitch in 64-byte units
+0x200 + 4k      MATRIX_COEF    RW    15:0 coefficient k, signed, 12 fraction bits
+0x240           IN_OFFSET_Y    RW    9:0
+0x244           IN_OFFSET_CB   RW    9:0
+0x248           IN_OFFSET_CR   RW    9:0
+0x250           OUT_OFFSET_R   RW    11:0 signed
+0x254           OUT_OFFSET_G   RW    11:0 signed
+0x258           OUT_OFFSET_B   RW    11:0 signed
+==============  =============  ====  ===========================================
 
 s is the surface index 0 to 3. Coefficient k, 0 to 8, is in the order RY,
 RCb, RCr, GY, GCb, GCr, BY, BCb, BCr. The shadow registers reset to the
@@ -338,16 +338,16 @@ the receiver returns one credit pulse for each entry that it frees.
 
 ``disp_data`` bits 169:168 give the kind of entry:
 
-====  ==================  =====================================================
-kind  entry               payload
-====  ==================  =====================================================
-0     span or padding     15:0 x, 31:16 y, 47:32 length (at most 2N), 62:48 N,
-                          64:63 format (0 to 2), 65 layout, 107:66 base 0,
-                          149:108 base 1, 165:150 pitch, 167:166 surface
-1     matrix coefficients 16k+15:16k coefficient k, k from 0 to 8
-2     matrix offsets      9:0 IN_Y, 19:10 IN_CB, 29:20 IN_CR, 41:30 OUT_R,
-                          53:42 OUT_G, 65:54 OUT_B
-====  ==================  =====================================================
+====  ===================  =====================================================
+kind  entry                payload
+====  ===================  =====================================================
+0     span or padding      15:0 x, 31:16 y, 47:32 length (at most 2N), 62:48 N,
+                           64:63 format (0 to 2), 65 layout, 107:66 base 0,
+                           149:108 base 1, 165:150 pitch, 167:166 surface
+1     matrix coefficients  16k+15:16k coefficient k, k from 0 to 8
+2     matrix offsets       9:0 IN_Y, 19:10 IN_CB, 29:20 IN_CR, 41:30 OUT_R,
+                           53:42 OUT_G, 65:54 OUT_B
+====  ===================  =====================================================
 
 Bit 0 of x and of length is ignored, as at the span port, and payload bits
 that a kind does not list are ignored. Each tile gets exactly one kind 0
