@@ -1,5 +1,5 @@
-# Threshold-voltage swaps on the routed top after the last repair
-# (flow/top/eco_trim.tcl), judged on its extraction at the slow, typical and
+# Threshold-voltage swaps on the routed top after the load split
+# (flow/top/eco_split.tcl), judged on its extraction at the slow, typical and
 # fast corners. An LVT cell and its SLVT twin share outline, pins and
 # wiring, so nothing is placed or routed again. Two passes:
 #   slew: the last repair's full reroute moves the wire of a long net, and
@@ -18,7 +18,11 @@
 #     data inputs, for a register) keeps ECO_VT_HOLD_MARGIN at every corner,
 #     and hold from input ports through it keeps ECO_VT_INPUT_HOLD (the
 #     margin that the project's flat timing needs, as in the last repair) or
-#     loses nothing where it had less.
+#     loses nothing where it had less, and the worst setup through each
+#     driver of the cell's inputs keeps ECO_VT_SETUP_MARGIN or loses nothing
+#     where it had less (the SLVT cell's larger input capacitance slows that
+#     driver's other paths: two swaps onto the worst path's 60-load net once
+#     took the stage's end 0.1 ps below its start).
 # A setup swap that puts a pin over its slew limit is undone too. The stage
 # fails if a pin stays over its slew limit, if the worst hold of a corner
 # ends below the smaller of its start and ECO_VT_HOLD_MARGIN, or if the
@@ -209,9 +213,24 @@ for { set pass 1 } { $pass <= 8 } { incr pass } {
       set outs [get_pins -of_objects $cell -filter "direction==output"]
       set ports_before {}
       foreach out $outs { dict set ports_before [get_full_name $out] [input_hold_through $out] }
+      # the drivers of the cell's inputs, whose other paths see the larger
+      # input capacitance of the SLVT cell
+      set drivers_before {}
+      foreach in [get_pins -of_objects $cell -filter "direction==input"] {
+        if { [get_property $in is_clock] } continue
+        foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $in] -filter "direction==output"] {
+          dict set drivers_before [get_full_name $driver] [get_property $driver slack_max]
+        }
+      }
       set before [get_property $endpoint_pin slack_max]
       replace_cell $cell ${base}_ASAP7_75t_SL
       set after [get_property $endpoint_pin slack_max]
+      set drivers_ok 1
+      dict for {driver was} $drivers_before {
+        if { $was eq "INF" } continue
+        set now [get_property [get_pins $driver] slack_max]
+        if { $now ne "INF" && $now < min($was, $setup_margin) - 0.05 } { set drivers_ok 0 }
+      }
       set hold 1e30
       foreach other [get_pins -of_objects $cell] {
         if { [get_property $other is_clock] } continue
@@ -225,7 +244,7 @@ for { set pass 1 } { $pass <= 8 } { incr pass } {
           if { $value < min($was, [dict get $input_hold $scene]) } { set ports_ok 0 }
         }
       }
-      if { $after < $before + 0.3 || $hold < $margin || !$ports_ok || [sta::max_slew_violation_count] > 0 } {
+      if { $after < $before + 0.3 || $hold < $margin || !$ports_ok || !$drivers_ok || [sta::max_slew_violation_count] > 0 } {
         replace_cell $cell $master
         continue
       }

@@ -46,7 +46,7 @@ TOP_CTS_INPUTS := flow/top/clock_tree.tcl flow/top/cts_repair.tcl flow/top/tile_
 TOP_FINAL_INPUTS := flow/top/layer_rc.tcl flow/top/final_timing.tcl
 
 .PHONY: top-tile-views top-standin top-synth top-floorplan top-place top-global-route top-cts top-grt top-route \
-  top-final top-eco top-eco-fix top-eco-swap top-eco-trim top-eco-vt top-eco-skew top-eco-clock-vt top-eco-branch top-views top-power-sources top-checks top-picture top-final-picture
+  top-final top-eco top-eco-fix top-eco-swap top-eco-trim top-eco-split top-eco-vt top-eco-skew top-eco-clock-vt top-eco-branch top-views top-power-sources top-checks top-picture top-final-picture
 
 TOP_STANDIN_WIDTH ?= 64
 TOP_STANDIN_HEIGHT ?= 81
@@ -165,7 +165,25 @@ top-eco-trim: top-eco-swap
 	    $(TOP_THREE_CORNERS) $(TOP_TRIM_SETTINGS) RUN_SCRIPT=$(CURDIR)/flow/top/eco_trim.tcl RUN_LOG_NAME_STEM=eco_trim run && \
 	  $(TOP_ORFS) FLOW_VARIANT=eco_trim DONT_USE_CELLS='$(DONT_USE)' do-6_final.sdc do-6_report do-gds,cat flow/top/config.mk)
 
-# Threshold-voltage swaps on the last repair's routed top
+# Load split on the last repair's routed top (flow/top/eco_split.tcl),
+# judged on its extraction at three corners: a buffer-driven net with many
+# loads and a long wire on a path short of setup gets copies of its driver
+# for its far loads, sized by placement estimates where setup gains and hold
+# and the flat timing's input hold margin allow. The changed nets get new
+# guides, and every signal net is routed again in detail. Its result is the
+# eco_split variant.
+TOP_SPLIT_RESULTS := build/top/results/asap7/cancale_tex/eco_split
+TOP_SPLIT_SETTINGS := ECO_SPLIT_SETUP_MARGIN=5 ECO_SPLIT_WIRE_DELAY=20 ECO_SPLIT_MIN_LOADS=16 ECO_SPLIT_GROUP=30 \
+  ECO_SPLIT_HOLD=3 ECO_SPLIT_INPUT_HOLD='slow:20 typical:15 fast:11' ECO_SPLIT_SIZES='12f:12f 12f:6f 12f:4f 6f:6f 6f:4f'
+top-eco-split: top-eco-trim
+	$(call staged,$(TOP_STAMPS)/eco_split,flow/top/eco_split.tcl flow/top/fastroute.tcl flow/top/detail_route_layers.tcl \
+	  $(TOP_FINAL_INPUTS) $(TOP_TILE_GDS),$(TOP_STAMPS)/eco_trim,$(TOP_SETTINGS) $(TOP_SPLIT_SETTINGS),\
+	  mkdir -p $(TOP_SPLIT_RESULTS) && cp $(TOP_TRIM_RESULTS)/5_route.sdc $(TOP_SPLIT_RESULTS)/ && \
+	  $(TOP_ORFS) FLOW_VARIANT=eco_split DONT_USE_CELLS='$(DONT_USE)' ECO_SOURCE=$(CURDIR)/$(TOP_TRIM_RESULTS) \
+	    $(TOP_THREE_CORNERS) $(TOP_SPLIT_SETTINGS) RUN_SCRIPT=$(CURDIR)/flow/top/eco_split.tcl RUN_LOG_NAME_STEM=eco_split run && \
+	  $(TOP_ORFS) FLOW_VARIANT=eco_split DONT_USE_CELLS='$(DONT_USE)' do-6_final.sdc do-6_report do-gds,cat flow/top/config.mk)
+
+# Threshold-voltage swaps on the load split's routed top
 # (flow/top/eco_vt.tcl), judged on its extraction at three corners: the
 # driver of a pin over its slew limit goes to SLVT, then the LVT cells on
 # paths short of setup, where hold, and hold from input ports at the flat
@@ -174,10 +192,10 @@ top-eco-trim: top-eco-swap
 # from it.
 TOP_VT_RESULTS := build/top/results/asap7/cancale_tex/eco_vt
 TOP_VT_SETTINGS := ECO_VT_HOLD_MARGIN=3 ECO_VT_SETUP_MARGIN=3 ECO_VT_INPUT_HOLD='slow:20 typical:15 fast:11'
-top-eco-vt: top-eco-trim
-	$(call staged,$(TOP_STAMPS)/eco_vt,flow/top/eco_vt.tcl $(TOP_FINAL_INPUTS) $(TOP_TILE_GDS),$(TOP_STAMPS)/eco_trim,$(TOP_SETTINGS) $(TOP_VT_SETTINGS),\
-	  mkdir -p $(TOP_VT_RESULTS) && cp $(TOP_TRIM_RESULTS)/5_route.sdc $(TOP_VT_RESULTS)/ && \
-	  $(TOP_ORFS) FLOW_VARIANT=eco_vt DONT_USE_CELLS='$(DONT_USE)' ECO_SOURCE=$(CURDIR)/$(TOP_TRIM_RESULTS) \
+top-eco-vt: top-eco-split
+	$(call staged,$(TOP_STAMPS)/eco_vt,flow/top/eco_vt.tcl $(TOP_FINAL_INPUTS) $(TOP_TILE_GDS),$(TOP_STAMPS)/eco_split,$(TOP_SETTINGS) $(TOP_VT_SETTINGS),\
+	  mkdir -p $(TOP_VT_RESULTS) && cp $(TOP_SPLIT_RESULTS)/5_route.sdc $(TOP_VT_RESULTS)/ && \
+	  $(TOP_ORFS) FLOW_VARIANT=eco_vt DONT_USE_CELLS='$(DONT_USE)' ECO_SOURCE=$(CURDIR)/$(TOP_SPLIT_RESULTS) \
 	    $(TOP_THREE_CORNERS) $(TOP_VT_SETTINGS) RUN_SCRIPT=$(CURDIR)/flow/top/eco_vt.tcl RUN_LOG_NAME_STEM=eco_vt run && \
 	  $(TOP_ORFS) FLOW_VARIANT=eco_vt DONT_USE_CELLS='$(DONT_USE)' do-6_final.sdc do-6_report do-gds,cat flow/top/config.mk)
 

@@ -135,14 +135,16 @@ The whole sign-off runs outside CI:
     make signoff
 
 It builds the tile to its routed, ECO-repaired database and views
-(`make tile-views`), the top to GDS and through its six routed repair
+(`make tile-views`), the top to GDS and through its seven routed repair
 stages (`make top-eco`, `make top-eco-fix`, `make top-eco-swap`,
-`make top-eco-trim`, `make top-eco-vt`, `make top-eco-branch`: the first
-ECO, the second repair judged on the first's extraction, threshold-voltage
-swaps that change no wire, the last repair with clock delays on single
-registers and hold delays on input paths, threshold-voltage swaps for slew
-and setup after it, and the branch skew, one clock buffer to SLVT that
-brings the main register branch and the port budgets' reference earlier),
+`make top-eco-trim`, `make top-eco-split`, `make top-eco-vt`,
+`make top-eco-branch`: the first ECO, the second repair judged on the
+first's extraction, threshold-voltage swaps that change no wire, the last
+repair with clock delays on single registers and hold delays on input
+paths, a load split that gives a long many-load net on a path short of
+setup copies of its driver for its far loads, threshold-voltage swaps for
+slew and setup, and the branch skew, one clock buffer to SLVT that brings
+the main register branch and the port budgets' reference earlier),
 whose eco_branch variant is the top's hand-off (`make top-eco-skew` and
 `make top-eco-clock-vt`, two stages tried and not kept, are not on this
 path), with its views (`make top-views TOP_TILE_VIEWS=placed`), runs
