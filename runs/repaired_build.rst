@@ -267,7 +267,7 @@ pass above.
 Routed repairs
 ~~~~~~~~~~~~~~
 
-``make top-views`` goes on from the routed base through the six routed
+``make top-views`` goes on from the routed base through the routed
 repair stages (*Building and testing* in the README) to the views. The
 first routed repair (``make top-eco``, 90 minutes, 72 of them in the full
 detailed route) repeated the first machine's run: on the flow's own
@@ -371,32 +371,215 @@ accounts for the 0.1 ps was not timed. The stage wrote no database, so ``make to
 stopped there, and the branch skew stage, the views and the top's
 sign-off did not run on this build.
 
+Load split
+~~~~~~~~~~
+
+Read on the eco_swap and eco_trim databases (their own extraction, SS),
+the worst path's loss lies mostly in one wire: ``net9340``, the 60-load
+``tex_ready`` enable net of the pixel collector lane of ``tex_data[120]``
+to ``[179]``, spans 11 um of register rows, and its far loads lie 10 um
+from the driver::
+
+    figure (SS)                          eco_swap    eco_trim
+    place9341 (BUFx12f) delay            28.0 ps     31.5 ps (LVT)
+    wire to _26732_/A2                   34.8 ps     47.8 ps
+    slew at _26732_/A2                   113.1 ps    150.2 ps
+    tex_data[151] setup                  +13.9 ps    -8.0 ps
+
+So the LVT swap cost about 3.5 ps and the reroute about 13 ps of wire on
+the same net. No threshold-voltage swap mends a wire, so a new stage,
+``flow/top/eco_split.tcl`` (``make top-eco-split``, between the last
+repair and the swaps), splits such nets. A net qualifies where the worst
+path of an endpoint within ``ECO_SPLIT_SETUP_MARGIN`` (5 ps) of setup at SS
+has ``ECO_SPLIT_WIRE_DELAY`` (20 ps) of wire on it, with at least 16 loads
+and a buffer as driver. Its loads are halved by location to groups of at
+most 30. The group nearest the driver keeps it, and each other group gets a
+copy of the driver at its centre. The sizes of copies and driver come from
+five copy:driver options, each weighed as its change on placement estimates
+added to the extracted figures. Hold through the loads keeps 3 ps, input
+hold keeps the flat timing's margin, neither loses anything where it had
+less, and no pin goes over its slew limit. On the eco_trim database::
+
+    [INFO FLW-0791] net9340: 60 loads, 48.0 ps of wire on a path short of setup, driver place9341 (BUFx12f_ASAP7_75t_L), 2 groups
+    [INFO FLW-0789] net9340: copies BUFx12f, driver BUFx12f: setup through the loads -8.0 to 10.0 ps, worst hold 4.5, from inputs 4.5 ps, 0 slew misses; no fit
+    [INFO FLW-0789] net9340: copies BUFx12f, driver BUFx6f: setup through the loads -8.0 to 4.8 ps, worst hold 10.0, from inputs 10.0 ps, 0 slew misses
+    [INFO FLW-0789] net9340: copies BUFx12f, driver BUFx4f: setup through the loads -8.0 to -10.5 ps, worst hold 16.6, from inputs 16.6 ps, 0 slew misses
+    [INFO FLW-0789] net9340: copies BUFx6f, driver BUFx6f: setup through the loads -8.0 to -0.8 ps, worst hold 9.4, from inputs 9.4 ps, 0 slew misses
+    [INFO FLW-0789] net9340: copies BUFx6f, driver BUFx4f: setup through the loads -8.0 to -9.3 ps, worst hold 16.1, from inputs 16.1 ps, 0 slew misses
+    [INFO FLW-0787] net9340: copies BUFx12f, driver BUFx6f
+
+The first option fails on ``tex_data[169]``, whose input hold at FF (8.7
+ps, under the flat timing's 11 ps) a faster near group would cut to 4.5
+ps. With the driver at BUFx6f the near group slows, and that hold rises
+to 10.0 ps.
+
+A first run routed only the three changed nets again. The router stopped
+in its first iteration, with 303 violations, on a pin that the split did
+not touch::
+
+    [ERROR DRT-1231] Pin u_commit_core.commit_ack_toggle$_SDFFE_PN0P_/SE does not have access point
+
+So the stage routes every signal net again, as the last repair does. The
+eco_split variant took 46 minutes (38.8 in the detailed route, 0
+violations). Its final report reads -0.28 ps of setup at SS (TNS -0.35
+ps, 3 endpoints) and hold +3.64 ps. That report counts the port budgets as
+measured on the eco_trim extraction, in the SDC that the stage writes.
+
+The swap stage now weighs the drivers of a swapped cell's inputs: a swap
+is kept only where the worst setup through each of them keeps
+``ECO_VT_SETUP_MARGIN`` or loses nothing. A trial of the changed stage on
+the eco_trim database (scratch variant) refused the two loads of
+``net9340`` and ended at -8.0 ps with 17 swaps, no longer below its
+start. On the eco_split variant it reads the constraints on that
+variant's extraction, so it starts from -2.0 ps at SS. It took 22 LVT
+cells to SLVT and ended at -2.0 ps::
+
+    [INFO FLW-0868] source database as read: slow setup -2.0 hold 22.1 ps; typical setup 63.8 hold 13.6 ps; fast setup 100.5 hold 4.0 ps; 0 slew misses
+    [INFO FLW-0854] 22 cells to SLVT for setup
+    [INFO FLW-0868] after the setup swaps: slow setup -2.0 hold 22.1 ps; typical setup 63.8 hold 13.6 ps; fast setup 100.5 hold 4.0 ps; 0 slew misses
+
+The eco_vt variant's final report reads -2.03 ps at SS (TNS -8.83 ps, 7
+endpoints), all from ``tex_ready`` to the output register. The worst,
+to ``tex_data[38]``, runs through another lane's enable buffers, ones that
+the split had not taken (their wire was under 20 ps, or their paths had
+more than 5 ps, on the eco_trim extraction)::
+
+    place9404/Y    BUFx24    1262.4   16 loads
+    rebuffer21826  BUFx12f   1300.9   38.5 ps with its input wire
+    clone13837/Y   BUFx12f   1328.1   31 loads
+    _27733_/Y      OA211x2   1373.5   45.4 ps with its input wire
+    tex_data[38]/D           1391.0   required 1389.0, slack -2.03
+
+The branch skew stage started on this variant and was stopped once the
+second split below was chosen. It shows that the port-register window
+leaves it little room. The window starts at 44.06 ps, above the stage's
+44 ps. The main branch's root (``clkbuf_0_clk``), which the closure build
+took, would give +3.07 ps of setup, but with the window at 47.13 ps, over
+sign-off's 46.9 ps, and hold at 1.98 ps at FF::
+
+    [INFO FLW-0821] source database, reference register u_span_dispatch.credit_count[9]$_SDFF_PN0_: slow setup -2.03 ... port registers within 44.06 ps of the mean
+    [INFO FLW-0819] clkbuf_0_clk (4122 registers) to SLVT: slow setup 3.07 ... fast setup 102.27 hold 1.98 ps ... port registers within 47.13 ps of the mean; no: hold 1.98 ps at fast, port registers 47.13 ps from the mean
+
+A second run of the split stage with a setup margin of 12 ps and a wire limit of 15 ps, from the
+eco_trim database, selected the same split of ``net9340`` and one driver
+with a single group (``place9404``'s ``net9403``, no option fitting). It
+was stopped before its reroute: at a fixed thread count it would have
+repeated the first run's layout.
+
+Second load split
+~~~~~~~~~~~~~~~~~
+
+The split and the swaps run once more on the eco_vt variant (``make
+top-eco-split2``, ``make top-eco-vt2``), with the split's setup margin at 8
+ps and its wire limit at 15 ps. The split took one net, ``place9404``'s
+16 loads, in one group, so the option was the driver's size alone::
+
+    [INFO FLW-0793] source database as read: slow setup -2.0 hold 22.1 ps; typical setup 63.8 hold 13.6 ps; fast setup 100.5 hold 4.0 ps; 0 slew misses
+    [INFO FLW-0791] net9403: 16 loads, 29.3 ps of wire on a path short of setup, driver place9404 (BUFx24_ASAP7_75t_SL), 1 groups
+    [INFO FLW-0789] net9403: copies BUFx12f, driver BUFx12f: setup through the loads -2.0 to 2.3 ps, worst hold 13.0, from inputs 13.0 ps, 0 slew misses
+    [INFO FLW-0787] net9403: copies BUFx12f, driver BUFx12f
+
+The BUFx12f loads ``_21279_`` (OA21x2) less than the BUFx24 did. The
+eco_split2 variant took 46 minutes (39.5 in the full detailed route, 0
+violations), and its final report reads -1.77 ps of setup at SS (TNS
+-4.45 ps, 3 endpoints), hold +3.58 ps. The worst endpoint is now
+``tex_data[261]``, -1.79 ps on the eco_vt variant. Its path has no wire over
+11.3 ps: two input buffers, an OA21x2, three enable buffers, an OA211x2
+and an AOI21, all SLVT. The swaps after it (eco_vt2) found no LVT cell to
+take on the 14 endpoints within 3 ps and left -1.8 ps.
+
+The branch skew stage's window (``ECO_BRANCH_WINDOW``) was 44 ps, and the
+eco_vt2 variant starts at 44.04 ps. A clock buffer that moves the
+mean earlier widens the window, so each such candidate was refused, and
+the one that fitted (``clkbuf_leaf_4_clk``, +0.32 ps) gains less than the
+stage's 0.5 ps step. Sign-off's limit is 5% of the period, 46.9 ps. The
+closure build's stage read the window within 0.04 ps of sign-off's clocks
+check (43.54 against 43.5 ps), so the stage's window is now 46 ps.
+With it, the stage (``make top-eco-branch`` on the eco_vt2 variant, about
+17 minutes a round over its 34 candidates) kept::
+
+    [INFO FLW-0817] kept clkbuf_1_0_0_clk (2039 registers) to SLVT: slow setup 0.71 hold 19.46 ps (mean 508.30 ps, moved -2.48 ps); typical setup 68.25 hold 12.26 ps (mean 386.76 ps, moved -1.43 ps); fast setup 104.08 hold 3.93 ps (mean 318.10 ps, moved -0.75 ps); port registers within 44.48 ps of the mean
+    [INFO FLW-0817] kept clkbuf_leaf_15_clk (726 registers) to SLVT: slow setup 1.78 hold 18.39 ps (mean 507.23 ps, moved -3.55 ps); typical setup 68.96 hold 12.30 ps (mean 386.05 ps, moved -2.15 ps); fast setup 104.51 hold 3.93 ps (mean 317.67 ps, moved -1.18 ps); port registers within 45.55 ps of the mean
+
+The main branch's root (``clkbuf_0_clk``) stayed out: it would have given
++3.33 ps, with hold at 1.91 ps at FF and the window at 47.10 ps.
+
+Sign-off of the rebuilt top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The eco_branch variant's views followed (``make top-views``), and
+``signoff run signoff/cancale_tex.toml -j 12 --record`` on it, with
+``signoff/pending`` emptied of the top's rows, gave (logs in
+``build/signoff_runs/top``; 23 minutes, 20 of them in DRC)::
+
+    PASS  slack        33 of 33 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    SIGNOFF PASS cancale_tex: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures:
+
+- setup +0.51 ps at SS (``tex_ready`` to ``tex_data[261]``), +68.6 ps at
+  TT, +105.1 ps at FF; output setup +57.4 ps at SS;
+- hold +17.1 ps at SS, +12.3 ps at TT, +3.9 ps at FF (a scan link into
+  ``tex_data[470]``);
+- port registers within 45.6 ps of the mean at SS (``tex_data[477]``,
+  limit 46.9 ps), 38.0 ps at TT, 34.3 ps at FF; clock-pin slew 43.8 ps at TT;
+- worst signal slew 316.0 ps at SS (``place12051/A``, limit 320 ps);
+- IR drop 1.93% on VSS (13.5 mV) and 1.67% on VDD, at 160.9 mW;
+- 0 DRC in the deck's 202 of 1,008 windows, LVS pass, 0 router
+  violations; 19,386 synthesised cells, 34,295 placed.
+
+``--record`` updated the top's rows of ``runs/signoff.csv``.
+
+The project's own checks on the same databases: ``make own-scan-top``
+(19 chains, 669 flops on ``pclk``), ``make own-reset-top``, ``make
+own-port-skew`` (32.7 ps at SS) and ``make own-vt-share`` (5.08% SLVT,
+1,743 of 34,295) pass. ``make own-flat-timing`` fails::
+
+    mode   corner  setup WNS  setup TNS  hold WNS  hold TNS
+    func   slow         7.28       0.00      0.61      0.00
+    func   fast       118.31       0.00     -4.45    -30.79
+    shift  slow       719.84       0.00     20.95      0.00
+    shift  fast       816.12       0.00      3.93      0.00
+    MISS func_fast: hold WNS -4.45 ps
+
+Its ten worst hold paths at FF run from ``l1_ret_data`` to the return
+word registers (-4.45 to -1.56 ps) and from ``tex_ready`` to the output
+register (-2.53 to -1.41 ps).
+
 Not done
 --------
 
-- The top at this RTL is not signed off. On the rebuild, the routed
-  repairs read -20.73, -7.17 and -7.17 ps of setup at SS in the flow's
-  final reports (eco, eco_fix, eco_swap), the last repair -7.97 ps, and
-  the threshold-voltage swaps after it stopped on their guard, so no
-  eco_vt or eco_branch variant exists and the top's sign-off was not run.
+- The project's flat timing of both levels (``make own-flat-timing``) on
+  the eco_branch variant fails hold at FF in func mode: -4.45 ps (TNS
+  -30.79 ps), from ``l1_ret_data[459]`` to
+  ``u_return_router.gen_return_word[7].u_word.q[11]``, with nine more paths
+  from ``l1_ret_data`` and ``tex_ready`` under 0. Setup at SS passes
+  (+7.28 ps), as does hold at SS (+0.61 ps) and shift mode. The stages after
+  the last repair weigh input hold at the flat timing's 11 ps margin at
+  FF (the split, the swaps), but the branch skew stage holds every path
+  to 3 ps only, and its two swaps move the mean clock arrival, which the
+  port budgets count from, 1.18 ps earlier at FF.
 - ``make signoff`` of both levels has not been run in one go.
 
 Next
 ----
 
-- The last repair (``flow/top/eco_trim.tcl``) weighs an input-hold swap
-  to LVT by the setup through the cell before the reroute, at the same
-  4 ps margin as any other change; its one swap, ``place9341`` on the
-  ``tex_ready`` enable with 60 loads, was weighed at +6.9 ps and its paths
-  read -7.97 ps after the reroute.
-  Such a swap needs a margin that covers the reroute's movement on a
-  cell with many loads, or a hold delay at the endpoint instead; then the
-  stage runs again from the eco_swap variant (about an hour), and the
-  swaps, the branch skew and sign-off follow.
-- The swap stage's setup swaps can load the driver of a worse path than
-  the one that they mend (above); its guard stops the stage there, and
-  the choice of swaps does not yet weigh the other paths through the
-  swapped gate's driver.
+- Input hold at FF in the flat timing: the paths that miss have setup to
+  spare (the return words' data pins read 255 to 303 ps at SS in the last
+  repair's log), so slower
+  threshold voltages on their hold delays and gates, which change no
+  wire, are the first fix to try. The branch skew stage should also weigh
+  input hold at the flat timing's margin, as the stages before it do.
+- Each full detailed reroute of the top moves setup on paths that no
+  stage touched by several picoseconds (``net9340``'s far wire went from
+  34.8 to 47.8 ps). A reroute of the changed nets alone stopped on
+  DRT-1231 on a pin that the stage did not touch. Making that reroute
+  work would let the last stages converge instead of sampling a new route
+  each time.
 - The routed base starts further from closure than the closure build did
   (-35.87 ps against -16.7 ps), on the ``tex_ready`` enable nets;
   building that fan-out by design before the clock tree is the full

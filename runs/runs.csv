@@ -83,3 +83,15 @@ top_rebuild_eco_fix,top,second routed repair of the rebuilt top (make top-eco-fi
 top_rebuild_eco_swap,top,threshold-voltage swaps on the rebuilt top (make top-eco-swap; 7 minutes; 16 cells to SLVT; no wire changed; worst tex_ready to tex_data[451] on a leaf that took no delay),-7.17,-28.21,0.9,,0,,
 top_rebuild_eco_trim,top,last routed repair of the rebuilt top (make top-eco-trim; 57 minutes; 17 register clock delays; 31 input hold delays; place9341 to LVT for input hold; full detailed route in 44 minutes; worst tex_ready to tex_data[151] through place9341),-7.97,-67.41,,,0,,
 top_rebuild_eco_vt_stopped,top,threshold-voltage swaps on the rebuilt top (make top-eco-vt; stopped on the stage's guard FLW-0858: setup at slow from -8.0 to -8.1 ps; no database written),,,,,,,
+top_rebuild_eco_split_partial_stopped,top,load split first run routing only the three changed nets (make top-eco-split; net9340 split; stopped by hand in the router's first iteration after DRT-1231 on u_commit_core.commit_ack_toggle SE with 303 violations),,,,,,,
+top_rebuild_eco_split,top,load split on the rebuilt top (make top-eco-split; 46 minutes; net9340 split with one BUFx12f copy for its 30 far loads and place9341 to BUFx6f; full detailed route in 38.8 minutes; final report with the port budgets measured on the eco_trim extraction),-0.28,-0.35,3.64,,0,,
+eco_vt_trial_eco_trim,top,threshold-voltage swaps with the driver check on the eco_trim database (scratch variant; 17 cells to SLVT; ended at -8.0 ps at SS as the stage reads it; the two loads of net9340 refused),-8.0,,,,,,
+top_rebuild_eco_vt,top,threshold-voltage swaps after the load split (make top-eco-vt; 22 cells to SLVT; constraints read on the variant's extraction; worst tex_ready to tex_data[38] through place9404 and clone13837),-2.03,-8.83,3.64,,0,,
+top_rebuild_eco_branch_w44_stopped,top,branch skew on the eco_vt variant with a 44 ps window (port registers 44.06 ps from the mean at its start; stopped by hand once the second split was chosen),,,,,,,
+top_rebuild_eco_split_m12_stopped,top,load split run again from eco_trim with a 12 ps setup margin and a 15 ps wire limit (same split of net9340 and no fit for net9403; stopped before its reroute since it would have repeated the first run's layout),,,,,,,
+top_rebuild_eco_split2,top,second load split on the eco_vt variant (make top-eco-split2; 46 minutes; place9404 from BUFx24 to BUFx12f; full detailed route in 39.5 minutes; worst tex_ready to tex_data[261]),-1.77,-4.45,3.58,,0,,
+top_rebuild_eco_vt2,top,threshold-voltage swaps after the second split (make top-eco-vt2; no LVT cell on the 14 endpoints within 3 ps; no change),-1.77,-4.45,3.58,,0,,
+top_rebuild_eco_branch_w44_2_stopped,top,branch skew on the eco_vt2 variant with a 44 ps window (window 44.04 ps at its start; the one fitting buffer gained 0.32 ps; stopped by hand),,,,,,,
+top_rebuild_eco_branch,top,branch skew on the eco_vt2 variant with a 46 ps window (make top-eco-branch; clkbuf_1_0_0_clk and clkbuf_leaf_15_clk to SLVT; the stage's figures with port paths moved by the mean's change; window 45.55 ps),1.78,,3.93,,0,,
+top_rebuild_signoff,top,whole sign-off of the rebuilt top's eco_branch variant (signoff run signoff/cancale_tex.toml -j 12 --record; SIGNOFF PASS with 29 checks; window 45.6 ps at SS; IR 1.93%; 160.9 mW; logs build/signoff_runs/top),0.51,0.00,3.93,,0,4897.82,34295
+top_rebuild_flat_timing,top,project's flat timing of both levels on the rebuilt top's eco_branch variant (make own-flat-timing; FAIL: func hold -4.45 ps at FF from l1_ret_data[459]; func setup +7.28 ps and hold +0.61 ps at SS; shift met),7.28,0.00,-4.45,,,,

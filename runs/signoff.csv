@@ -9,19 +9,19 @@ cancale_tex,bench_pixels_per_clock_packed8_l1slow,16
 cancale_tex,bench_pixels_per_clock_planar10,15.91
 cancale_tex,bench_pixels_per_clock_planar10_l1slow,15.91
 cancale_tex,bench_return_latency_cycles,14
-cancale_tex,cell_area_um2,4846.98
+cancale_tex,cell_area_um2,4897.82
 cancale_tex,core_area_um2,94748.1
 cancale_tex,die_area_um2,96101.4
 cancale_tex,excepted_endpoints,2608
 cancale_tex,exceptions,19
-cancale_tex,hold_slack_ns,0.007006
+cancale_tex,hold_slack_ns,0.003934
 cancale_tex,max_delays_ns,0.938
 cancale_tex,period_ns,0.938
-cancale_tex,power_mw,159.949
-cancale_tex,setup_slack_ns,0.003548
-cancale_tex,synth_cells,19457
-cancale_tex,timed_endpoints,35387
-cancale_tex,wire_length_um,857610
+cancale_tex,power_mw,160.908
+cancale_tex,setup_slack_ns,0.00051
+cancale_tex,synth_cells,19386
+cancale_tex,timed_endpoints,35391
+cancale_tex,wire_length_um,851117
 cancale_tile,bench_cycles,5047
 cancale_tile,bench_pixels_per_clock_packed10,16
 cancale_tile,bench_pixels_per_clock_packed8,16

@@ -46,7 +46,7 @@ TOP_CTS_INPUTS := flow/top/clock_tree.tcl flow/top/cts_repair.tcl flow/top/tile_
 TOP_FINAL_INPUTS := flow/top/layer_rc.tcl flow/top/final_timing.tcl
 
 .PHONY: top-tile-views top-standin top-synth top-floorplan top-place top-global-route top-cts top-grt top-route \
-  top-final top-eco top-eco-fix top-eco-swap top-eco-trim top-eco-split top-eco-vt top-eco-skew top-eco-clock-vt top-eco-branch top-views top-power-sources top-checks top-picture top-final-picture
+  top-final top-eco top-eco-fix top-eco-swap top-eco-trim top-eco-split top-eco-vt top-eco-split2 top-eco-vt2 top-eco-skew top-eco-clock-vt top-eco-branch top-views top-power-sources top-checks top-picture top-final-picture
 
 TOP_STANDIN_WIDTH ?= 64
 TOP_STANDIN_HEIGHT ?= 81
@@ -187,9 +187,8 @@ top-eco-split: top-eco-trim
 # (flow/top/eco_vt.tcl), judged on its extraction at three corners: the
 # driver of a pin over its slew limit goes to SLVT, then the LVT cells on
 # paths short of setup, where hold, and hold from input ports at the flat
-# timing's margin, allow. No wire changes. Its result, the eco_vt variant,
-# was the sixth attempt's hand-off; the branch skew stage below starts
-# from it.
+# timing's margin, allow. No wire changes. Its result is the eco_vt
+# variant (the sixth attempt's hand-off in the closure build).
 TOP_VT_RESULTS := build/top/results/asap7/cancale_tex/eco_vt
 TOP_VT_SETTINGS := ECO_VT_HOLD_MARGIN=3 ECO_VT_SETUP_MARGIN=3 ECO_VT_INPUT_HOLD='slow:20 typical:15 fast:11'
 top-eco-vt: top-eco-split
@@ -198,6 +197,31 @@ top-eco-vt: top-eco-split
 	  $(TOP_ORFS) FLOW_VARIANT=eco_vt DONT_USE_CELLS='$(DONT_USE)' ECO_SOURCE=$(CURDIR)/$(TOP_SPLIT_RESULTS) \
 	    $(TOP_THREE_CORNERS) $(TOP_VT_SETTINGS) RUN_SCRIPT=$(CURDIR)/flow/top/eco_vt.tcl RUN_LOG_NAME_STEM=eco_vt run && \
 	  $(TOP_ORFS) FLOW_VARIANT=eco_vt DONT_USE_CELLS='$(DONT_USE)' do-6_final.sdc do-6_report do-gds,cat flow/top/config.mk)
+
+# Second load split and swaps, on the eco_vt variant: the load split's full
+# reroute moved other tex_ready enable nets (worst -2.0 ps at SS as the
+# swap stage reads the constraints, through a 31-load copy of an enable
+# buffer), so the split runs once more on the swapped database, with a wider
+# setup margin, followed by the threshold-voltage swaps again. Their results
+# are the eco_split2 and eco_vt2 variants; the branch skew stage starts from
+# eco_vt2.
+TOP_SPLIT2_RESULTS := build/top/results/asap7/cancale_tex/eco_split2
+TOP_SPLIT2_SETTINGS := ECO_SPLIT_SETUP_MARGIN=8 ECO_SPLIT_WIRE_DELAY=15 ECO_SPLIT_MIN_LOADS=16 ECO_SPLIT_GROUP=30 \
+  ECO_SPLIT_HOLD=3 ECO_SPLIT_INPUT_HOLD='slow:20 typical:15 fast:11' ECO_SPLIT_SIZES='12f:12f 12f:6f 12f:4f 6f:6f 6f:4f'
+top-eco-split2: top-eco-vt
+	$(call staged,$(TOP_STAMPS)/eco_split2,flow/top/eco_split.tcl flow/top/fastroute.tcl flow/top/detail_route_layers.tcl \
+	  $(TOP_FINAL_INPUTS) $(TOP_TILE_GDS),$(TOP_STAMPS)/eco_vt,$(TOP_SETTINGS) $(TOP_SPLIT2_SETTINGS),\
+	  mkdir -p $(TOP_SPLIT2_RESULTS) && cp $(TOP_VT_RESULTS)/5_route.sdc $(TOP_SPLIT2_RESULTS)/ && \
+	  $(TOP_ORFS) FLOW_VARIANT=eco_split2 DONT_USE_CELLS='$(DONT_USE)' ECO_SOURCE=$(CURDIR)/$(TOP_VT_RESULTS) \
+	    $(TOP_THREE_CORNERS) $(TOP_SPLIT2_SETTINGS) RUN_SCRIPT=$(CURDIR)/flow/top/eco_split.tcl RUN_LOG_NAME_STEM=eco_split run && \
+	  $(TOP_ORFS) FLOW_VARIANT=eco_split2 DONT_USE_CELLS='$(DONT_USE)' do-6_final.sdc do-6_report do-gds,cat flow/top/config.mk)
+TOP_VT2_RESULTS := build/top/results/asap7/cancale_tex/eco_vt2
+top-eco-vt2: top-eco-split2
+	$(call staged,$(TOP_STAMPS)/eco_vt2,flow/top/eco_vt.tcl $(TOP_FINAL_INPUTS) $(TOP_TILE_GDS),$(TOP_STAMPS)/eco_split2,$(TOP_SETTINGS) $(TOP_VT_SETTINGS),\
+	  mkdir -p $(TOP_VT2_RESULTS) && cp $(TOP_SPLIT2_RESULTS)/5_route.sdc $(TOP_VT2_RESULTS)/ && \
+	  $(TOP_ORFS) FLOW_VARIANT=eco_vt2 DONT_USE_CELLS='$(DONT_USE)' ECO_SOURCE=$(CURDIR)/$(TOP_SPLIT2_RESULTS) \
+	    $(TOP_THREE_CORNERS) $(TOP_VT_SETTINGS) RUN_SCRIPT=$(CURDIR)/flow/top/eco_vt.tcl RUN_LOG_NAME_STEM=eco_vt run && \
+	  $(TOP_ORFS) FLOW_VARIANT=eco_vt2 DONT_USE_CELLS='$(DONT_USE)' do-6_final.sdc do-6_report do-gds,cat flow/top/config.mk)
 
 # Clock sink moves on the routed top after the threshold-voltage swaps
 # (flow/top/eco_skew.tcl), judged on its extraction at three corners: the
@@ -243,20 +267,21 @@ top-eco-clock-vt: top-eco-vt
 	    $(TOP_THREE_CORNERS) $(TOP_CLOCK_VT_SETTINGS) RUN_SCRIPT=$(CURDIR)/flow/top/eco_clock_vt.tcl RUN_LOG_NAME_STEM=eco_clock_vt run && \
 	  $(TOP_ORFS) FLOW_VARIANT=eco_clock_vt $(TOP_RVT) DONT_USE_CELLS='$(DONT_USE)' do-6_final.sdc do-6_report do-gds,cat flow/top/config.mk)
 
-# Useful skew between the register tree's branches on the eco_vt top
+# Useful skew between the register tree's branches on the eco_vt2 top
 # (flow/top/eco_branch.tcl), judged on its extraction at three corners: a
 # clock buffer at the root of a branch goes to SLVT where the port budgets,
 # whose reference moves with the mean clock arrival, gain more than the
-# paths between registers lose, with hold and the port-register window
-# kept. No wire changes. Its result, the eco_branch variant, is the top's
-# hand-off (SIGNOFF PASS in the closure build's eighth attempt).
+# paths between registers lose, with hold kept and the port-register
+# window within 46 ps (sign-off's limit is 5% of the period, 46.9 ps). No
+# wire changes. Its result, the eco_branch
+# variant, is the top's hand-off.
 TOP_BRANCH_RESULTS := build/top/results/asap7/cancale_tex/eco_branch
-TOP_BRANCH_SETTINGS := ECO_BRANCH_MIN_REGS=200 ECO_BRANCH_HOLD_MARGIN=3 ECO_BRANCH_WINDOW=44 \
+TOP_BRANCH_SETTINGS := ECO_BRANCH_MIN_REGS=200 ECO_BRANCH_HOLD_MARGIN=3 ECO_BRANCH_WINDOW=46 \
   ECO_BRANCH_PORTS='tex_ready tex_valid tex_data[*] l1_req_ready l1_ret_valid l1_ret_data[*] l1_req_valid l1_req_data[*] l1_ret_credit span_valid span_data[*] span_ready'
-top-eco-branch: top-eco-vt
-	$(call staged,$(TOP_STAMPS)/eco_branch,flow/top/eco_branch.tcl $(TOP_FINAL_INPUTS) $(TOP_TILE_GDS),$(TOP_STAMPS)/eco_vt,$(TOP_SETTINGS) $(TOP_BRANCH_SETTINGS),\
-	  mkdir -p $(TOP_BRANCH_RESULTS) && cp $(TOP_VT_RESULTS)/5_route.sdc $(TOP_BRANCH_RESULTS)/ && \
-	  $(TOP_ORFS) FLOW_VARIANT=eco_branch DONT_USE_CELLS='$(DONT_USE)' ECO_SOURCE=$(CURDIR)/$(TOP_VT_RESULTS) \
+top-eco-branch: top-eco-vt2
+	$(call staged,$(TOP_STAMPS)/eco_branch,flow/top/eco_branch.tcl $(TOP_FINAL_INPUTS) $(TOP_TILE_GDS),$(TOP_STAMPS)/eco_vt2,$(TOP_SETTINGS) $(TOP_BRANCH_SETTINGS),\
+	  mkdir -p $(TOP_BRANCH_RESULTS) && cp $(TOP_VT2_RESULTS)/5_route.sdc $(TOP_BRANCH_RESULTS)/ && \
+	  $(TOP_ORFS) FLOW_VARIANT=eco_branch DONT_USE_CELLS='$(DONT_USE)' ECO_SOURCE=$(CURDIR)/$(TOP_VT2_RESULTS) \
 	    $(TOP_THREE_CORNERS) $(TOP_BRANCH_SETTINGS) RUN_SCRIPT=$(CURDIR)/flow/top/eco_branch.tcl RUN_LOG_NAME_STEM=eco_branch run && \
 	  $(TOP_ORFS) FLOW_VARIANT=eco_branch DONT_USE_CELLS='$(DONT_USE)' do-6_final.sdc do-6_report do-gds,cat flow/top/config.mk)
 

@@ -12,7 +12,8 @@ two-level hard macro: eight identical tiles (`cancale_tile`, one 128 x 64
 
 ![routed top, 353.5 x 271.9 um, eight tiles around the spine](runs/top_routed.png)
 
-The picture is the top's hand-off GDS (eco_branch variant), drawn by
+The picture is the top's hand-off GDS (eco_branch variant of the
+rebuild at the current RTL), drawn by
 `flow/top/final_picture.py` (`make top-final-picture`): the top cell's own
 routing, M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7 teal, with the
 tiles as outlines. The thick teal columns over the tiles are the M7 supply
@@ -24,13 +25,12 @@ The RTL of both levels changed at commit `585d10c` (a tile took an entry of
 kind 3 as a matrix message, and a write to CTRL could complete with the core
 in reset), and the tile's constraints at `2d355b8` (the SRAM's 10% derate
 now reaches its setup and hold checks). The tile is laid out again from
-that RTL and gives `SIGNOFF PASS`. **The top at this RTL is not signed
-off**: its rebuild is routed and repaired to -7.97 ps of setup at SS,
-and its repair stages stopped before the hand-off variant
-(runs/repaired_build.rst); `signoff/pending` lists its sign-off. The top's
-figures below, and its picture, are those of its last signed-off layout,
-release 1.1, built from the RTL before `585d10c`; the tile's picture is
-of this build.
+that RTL and gives `SIGNOFF PASS`. The top is laid out again from that
+RTL, repaired by its routed stages (the load split among them, added at
+`d83aa44`), and gives `SIGNOFF PASS` with 29 checks, at +0.51 ps of setup
+at SS. The project's flat timing of both levels misses hold at FF on it by
+4.45 ps, which is open (runs/repaired_build.rst). Both pictures are of
+this build.
 
 ## Targets and results
 
@@ -39,13 +39,12 @@ Each figure names the run that made it. Tile sign-off figures are from
 variant built from an empty build folder at commit `2d355b8`, and again
 from an empty build folder at `ba383e9` (the tile's sources are unchanged
 since `2d355b8`), with the same figures to the last digit, with the
-testbench of `585d10c` (logs in `build/signoff_runs/tile`). Top figures are those of release 1.1, from the
-RTL before `585d10c`: the whole `signoff run signoff/cancale_tex.toml -j 10
---record` on the top's eco_branch variant, the closure build's eighth
-attempt, whose databases the flow of commit `7aa4567` built (logs in
-`build/signoff_runs/top9`, not kept on this machine), and the project's
-own checks on the same databases. Both runs are recorded in
-`runs/signoff.csv`. Earlier top figures come from the runs' records in
+testbench of `585d10c` (logs in `build/signoff_runs/tile`). Top figures
+are from the whole `signoff run signoff/cancale_tex.toml -j 12 --record`
+on the top's eco_branch variant of the rebuild, built by the flow of
+this README's commit from the RTL of `585d10c` (logs in
+`build/signoff_runs/top`), and from the project's own checks on the same
+databases. Both runs are recorded in `runs/signoff.csv`. Earlier top figures come from the runs' records in
 `runs/`. The top's bench rows (throughput, latency, coverage, mutants)
 are from the current RTL (`signoff --only bench,mutants,coverage`, which
 CI runs).
@@ -71,19 +70,19 @@ CI runs).
 | SLVT share, tile | at most 32% of cells | 0.87% (286 of 33,049) | `scripts/vt_share.py` on the tile ECO netlist |
 | scan shift, tile | every chain shifts | 2 chains of 1,871 flops pass | `make own-scan-tile` |
 | four-state reset, tile | no control output unknown | pass on the routed netlist | `make own-reset-tile` |
-| top size | 30,000 cells ceiling | 19,457 synthesised (17,798 logic cells); 33,808 placed with taps and repair buffers | top sign-off; `make own-vt-share` |
+| top size | 30,000 cells ceiling | 19,386 synthesised (17,707 logic cells); 34,295 placed with taps and repair buffers | top sign-off; `make own-vt-share` |
 | die outline | 1.3 : 1 | 353.457 x 271.890 um die, core (1.080, 1.080) to (352.377, 270.810) um | runs/top_real_tile_placement.rst |
-| top clock tree | tiles balanced with the top | tile pins 267.9 to 268.6 ps, registers 537.8 ps mean, tile insertion 264.3 ps (SS, after the tree, late arrivals); 502.6 ps mean arrival at sign-off, with the main branch 6.4 ps earlier than the output register's (branch skew) | runs/top_closure.rst; top sign-off |
-| top port registers | within 5% of the period of the mean arrival | 43.5 ps at SS, 36.8 ps at TT, 33.0 ps at FF (limit 46.9 ps) | top sign-off |
-| filter-port register skew | at most 80 ps | 45.2 ps at SS, 38.0 ps at TT, 34.9 ps at FF | `make own-port-skew` |
-| top setup and hold | met in both modes at SS, TT, FF | met: setup +3.55 ps (func, SS, `tex_ready` to `tex_data[299]`; -1.80 ps on 5 endpoints in the sixth attempt), +70.1 ps at TT, +98.3 ps at FF; hold +19.0 ps at SS, +13.1 ps at TT, +7.0 ps at FF | top sign-off |
-| top slew | 320 ps signals, 60 ps clock pins at TT | met: worst signal pin 315.7 ps at SS (6 pins over in the fourth attempt, 29 in the first build); clock pins worst 40.7 ps at TT | top sign-off |
-| flat timing across both levels | met | met: func setup +7.49 ps at SS, hold +8.92 ps at SS and +0.71 ps at FF (`tex_ready` to `tex_data[197]`; -2.94 and -4.53 ps in the fifth attempt); shift met | `make own-flat-timing` |
-| top DRC, LVS, routing | clean | 0 DRC in the 202 of 1,008 windows that the deck ran on, LVS pass, 0 router violations; 0 in the `--seed 2` draw of 202 on the eco_branch variant, and 0 in each of three draws (`--seed 2`, `3`, `4`) on the sixth attempt's eco_vt variant, whose wires the eco_branch variant keeps | top sign-off; `signoff run signoff/cancale_tex.toml --only drc --seed N` |
-| static IR drop, top | at most 2% | 1.89% (VSS, 13.2 mV), 1.65% (VDD, 11.5 mV), at 159.9 mW | top sign-off |
-| top power | - | 159.9 mW at TT on `test=workload`, 142.0 mW of it in the tiles (the total less the top's own cells, 17.9 mW in the run's instance table) | top sign-off |
-| SLVT share, top | at most 32% of cells | 5.55% (1,876 of 33,808) | `make own-vt-share` |
-| scan shift, top | every chain shifts | 19 chains pass: 16 of 1,871 flops through the tiles, 2,538 and 2,539 on clk, 668 on pclk | `make own-scan-top` |
+| top clock tree | tiles balanced with the top | tile pins 267.9 to 268.6 ps, registers 537.8 ps mean, tile insertion 264.3 ps (SS, after the tree, late arrivals, closure build); 507.2 ps mean arrival at sign-off | runs/top_closure.rst; top sign-off |
+| top port registers | within 5% of the period of the mean arrival | 45.6 ps at SS, 38.0 ps at TT, 34.3 ps at FF (limit 46.9 ps), latest `tex_data[477]` | top sign-off |
+| filter-port register skew | at most 80 ps | 32.7 ps at SS, 25.8 ps at TT, 22.4 ps at FF | `make own-port-skew` |
+| top setup and hold | met in both modes at SS, TT, FF | met: setup +0.51 ps (func, SS, `tex_ready` to `tex_data[261]`), +68.6 ps at TT, +105.1 ps at FF; hold +17.1 ps at SS, +12.3 ps at TT, +3.9 ps at FF | top sign-off |
+| top slew | 320 ps signals, 60 ps clock pins at TT | met: worst signal pin 316.0 ps at SS (`place12051/A`); clock pins worst 43.8 ps at TT | top sign-off |
+| flat timing across both levels | met | **missed**: func hold -4.45 ps at FF (TNS -30.79 ps; `l1_ret_data[459]` to a return word register, with `tex_ready` paths to the output register among ten under 0); func setup +7.28 ps and hold +0.61 ps at SS; shift met | `make own-flat-timing` |
+| top DRC, LVS, routing | clean | 0 DRC in the 202 of 1,008 windows that the deck ran on, LVS pass, 0 router violations | top sign-off |
+| static IR drop, top | at most 2% | 1.93% (VSS, 13.5 mV), 1.67% (VDD, 11.7 mV), at 160.9 mW | top sign-off |
+| top power | - | 160.9 mW at TT on `test=workload`, 142.9 mW of it in the tiles (the run's macro power) | top sign-off |
+| SLVT share, top | at most 32% of cells | 5.08% (1,743 of 34,295) | `make own-vt-share` |
+| scan shift, top | every chain shifts | 19 chains pass: 16 of 1,871 flops through the tiles, 2,538 and 2,539 on clk, 669 on pclk | `make own-scan-top` |
 | four-state reset, top | no control output unknown | pass on the routed netlists of both levels | `make own-reset-top` |
 
 The throughput figures come from the sustained workload (`test=workload`)
@@ -135,16 +134,18 @@ The whole sign-off runs outside CI:
     make signoff
 
 It builds the tile to its routed, ECO-repaired database and views
-(`make tile-views`), the top to GDS and through its seven routed repair
+(`make tile-views`), the top to GDS and through its nine routed repair
 stages (`make top-eco`, `make top-eco-fix`, `make top-eco-swap`,
 `make top-eco-trim`, `make top-eco-split`, `make top-eco-vt`,
-`make top-eco-branch`: the first ECO, the second repair judged on the
-first's extraction, threshold-voltage swaps that change no wire, the last
-repair with clock delays on single registers and hold delays on input
-paths, a load split that gives a long many-load net on a path short of
-setup copies of its driver for its far loads, threshold-voltage swaps for
-slew and setup, and the branch skew, one clock buffer to SLVT that brings
-the main register branch and the port budgets' reference earlier),
+`make top-eco-split2`, `make top-eco-vt2`, `make top-eco-branch`: the
+first ECO, the second repair judged on the first's extraction,
+threshold-voltage swaps that change no wire, the last repair with clock
+delays on single registers and hold delays on input paths, a load split
+that gives a long many-load net on a path short of setup copies of its
+driver for its far loads and sizes them, threshold-voltage swaps for slew
+and setup, the split and the swaps once more, and the branch skew, one
+clock buffer to SLVT that brings the main register branch and the port
+budgets' reference earlier),
 whose eco_branch variant is the top's hand-off (`make top-eco-skew` and
 `make top-eco-clock-vt`, two stages tried and not kept, are not on this
 path), with its views (`make top-views TOP_TILE_VIEWS=placed`), runs
@@ -220,7 +221,11 @@ runs/reset_sweep.rst; passed again on the mended RTL,
 runs/repaired_build.rst), the alignment-loop report (runs/loop_report.rst),
 the hand-off views (`make handoff`) and the integration notes
 (doc/integration.rst) are in place, and CI takes the tile through global
-placement.
+placement. The top at the current RTL is laid out from the same empty
+build folder, repaired by its routed stages and signed off with its
+record (runs/repaired_build.rst); its scan shift, four-state reset,
+filter-port skew and Vt share pass on it, and its flat timing misses
+hold at FF (below).
 
 The top's closure build (runs/top_closure.rst) carries the first build's
 ECO fixes into the flow: the spine's via stacks cut to 8 rows at the
@@ -297,79 +302,85 @@ by place were tried and not kept: the worst path gained 18 ps at
 placement, but that build stopped in the tree's hold repair at the buffer
 limit.
 
-Open (`signoff/pending` lists the top's sign-off):
+From the routed base (-35.87 ps of setup at SS in the flow's final report)
+the rebuild's routed repairs read -20.73 ps (first ECO), -7.17 ps (second
+repair and swaps) and -7.97 ps (last repair). The last repair's reroute
+left the 60-load `tex_ready` enable net of one output lane with 48 ps of
+wire to its far loads. A load split (`flow/top/eco_split.tcl`) gave those
+loads a copy of their driver and sized the driver down to keep the near
+loads' input hold, which took the worst path from -8.0 to -2.0 ps as the
+swap stage reads the constraints. A second pass, on the swapped database,
+sized a 16-load enable buffer down (-1.8 ps). The branch skew stage, with
+its window at 46 ps, took two clock buffers to SLVT (+1.78 ps). The whole
+sign-off of that eco_branch variant gives `SIGNOFF PASS` with 29 checks
+(runs/repaired_build.rst, *Load split* and *Second load split*).
 
-- the top at the current RTL is not signed off: it is routed with no
-  router violation, but its routed repair stages stopped before the
-  hand-off variant (see below), and the figures in the target table are those of release 1.1,
-  whose RTL lacks the two mends. The routed base reads -35.87 ps of setup
-  at SS in the flow's final report (-16.7 ps in the closure build), at the
-  global route -37.5 ps after the incremental route, and the `tex_ready`
-  enable nets are the cause (a 31-pin buffer whose wire to one mux takes
-  96 ps). The sign-off command's checks on the routed base (a scratch
-  copy of the configuration pointed at the base variant, 17 checks) pass
-  15, LVS and equivalence among them, and fail slack (setup -33.4 ps at
-  SS on 342 endpoints, hold -11.0 ps, output setup -19.8 ps) and
-  electrical (18 signal pins over the slew limit at SS), which the routed
-  repair stages are there to mend. In the flow's final reports at SS the
-  first routed repair (`make top-eco`) reads -20.73 ps of setup, the
-  second (`make top-eco-fix`) -7.17 ps and the swaps (`make
-  top-eco-swap`) -7.17 ps (TNS -28.21 ps), on `tex_ready` to a register
-  whose clock leaf took no delay. The last repair (`make top-eco-trim`)
-  reads -7.97 ps (TNS -67.41 ps): its one input-hold swap to LVT,
-  `place9341` on the `tex_ready` enable with 60 loads, was weighed at
-  +6.9 ps before the reroute. The threshold-voltage swaps after it (`make
-  top-eco-vt`) stopped on their own guard (setup -8.0 to -8.1 ps at SS,
-  FLW-0858), so this build has no eco_vt or eco_branch variant and the
-  top's sign-off was not run on it; the input-hold swap's margin is the
+Open (`signoff/pending` has no row):
+
+- the project's flat timing of both levels (`make own-flat-timing`)
+  misses hold at FF in func mode on the top's hand-off: -4.45 ps (TNS
+  -30.79 ps), from `l1_ret_data[459]` to a return word register, with
+  `tex_ready` paths to the output register among the ten paths under 0.
+  It counts the port budgets from the mean arrival of every register of
+  both levels, which reads input hold about 10 ps lower than the top's
+  own timing; the stages after the last repair hold input paths to that
+  margin, except the branch skew, which holds every path to 3 ps and whose
+  two swaps brought the mean 1.18 ps earlier at FF. Slower threshold
+  voltages on those input hold paths, which have setup to spare, are the
   next change (runs/repaired_build.rst, *Next*);
+- the top's setup margin at SS is +0.51 ps (`tex_ready` to
+  `tex_data[261]`), and its port registers lie 45.6 ps from the mean
+  against a limit of 46.9 ps. The rebuild's routed base read -35.87 ps,
+  and its `tex_ready` enable nets are the cause (a 60-load buffer whose
+  far wire took 48 ps after one reroute). Each full detailed reroute of
+  the top moves untouched paths by several picoseconds, and a reroute of
+  the changed nets alone stopped on DRT-1231 at a pin that the stage had
+  not touched. Building that fan-out by design before the clock tree is
+  the next full build's fix (runs/top_closure.rst, *Next*);
+- the branch skew stage's window is now 46 ps (it was 44 ps). Its reading
+  of the window equalled sign-off's in the closure build (43.54 against
+  43.5 ps) and in this one (45.55 against 45.6 ps);
 - one clean `make signoff` of both levels from an empty build folder has
   not been run in one go: the tile was built from an empty folder at
   `2d355b8` and at `ba383e9` with `make tile-views`, and the top with
   `make top-views`; from an empty build folder the tile takes 47 minutes
   to its views and the top about 1.8 hours to its routed base, and each of
-  the top's four full detailed routes (the base and three routed repairs)
-  takes about an hour on 12 threads (runs/repaired_build.rst);
-- the top's margins are thin: setup +3.55 ps at SS behind `tex_ready`, and
-  the latest port register 3.4 ps inside the window, both measured from the
-  same mean; the `tex_ready` fan-out still runs on long M3 wires, and
-  building it by design before the clock tree is the next full build's fix
-  (runs/top_closure.rst, *Next*);
-- the flow's own final report of the eco_branch variant reads -0.72 ps of
-  setup, since the SDC that the stage writes names the budgets' reference
-  register as the constraints chose it before the swap; sign-off and the
-  project's checks read the constraints anew;
+  the top's six full detailed routes (the base and five routed repairs)
+  takes 40 minutes to an hour on 12 threads, so the top's whole chain
+  takes about 7.5 hours (runs/repaired_build.rst);
+- the flow's own final report of the eco_branch variant reads -1.77 ps of
+  setup, since the SDC that a stage writes keeps the port budgets as
+  measured on the extraction that it read; sign-off and the project's
+  checks read the constraints anew;
 - the branch skew stage counts 1,402 registers on the `clk` port paths
   where sign-off's clocks check counts 1,390, and weighs the window on its
   own count;
 - the last repair weighs a register's clock delay on the ten worst hold
   paths into each data pin, so a path from an input port beyond those is
   not held to the flat-timing margin; a second pass of the stage was tried
-  and dropped for this and for the window (runs/top_closure.rst). Flat
-  timing passes with 0.71 ps of hold at FF;
+  and dropped for this and for the window (runs/top_closure.rst);
 - a detailed reroute of only the changed nets of the top's routed database
   has not converged in any trial (257 to 274 M1 and 508 to 537 M2 spacing
-  violations held, or DRT-1231), so each routed repair routes every signal
-  net again, and each such reroute has moved setup on untouched paths by 3
-  ps or more;
+  violations held, or DRT-1231, the last on the load split's three nets),
+  so each routed repair routes every signal net again, and each such
+  reroute has moved setup on untouched paths by 3 ps or more;
 - the first build of the fifth attempt failed the clocks check (17 port
   registers 52.4 ps after the mean): its clock leaf delays moved registers
   behind further clock buffers that the stage had not weighed
   (runs/top_closure.rst);
 - the top's DRC runs, as the sign-off deck does, on 202 of the die's 1,008
-  windows; more draws (`signoff run signoff/cancale_tex.toml --only drc
-  --seed N`: N = 2 on the eco_branch variant, logs in
-  `build/signoff_runs/top9_drc_seed2`; N = 2, 3 and 4 on the eco_vt
-  variant, whose wires the eco_branch variant keeps, logs in
-  `build/signoff_runs/top8_drc_seedN`) found 0 violations each, but their
-  overlap was not counted and no draw covers the whole die;
+  windows; no further draw (`--seed N`) was run on this build. On release
+  1.1's layout, draws N = 2 on its eco_branch variant and N = 2, 3 and 4
+  on its eco_vt variant found 0 violations each, but their overlap was not
+  counted and no draw covers the whole die;
 - survivors 4, 24 and 90 of the mutant draw, which change nothing that the
   specification fixes at the ports (doc/verification.rst gives the reasons);
 - the top's chains are not reordered by clock leaf, so their scan links
   carry hold buffers (runs/top_clock_tree.rst);
 - doc/integration.rst gives the figures of the closure build's second ECO
   (flow of `f0a0634`); the hand-off's own figures are those above (`make
-  handoff-top` was run on the eighth attempt's eco_branch variant);
+  handoff-top` was run on the eighth attempt's eco_branch variant, and not
+  on this build's);
 - the flow's own abstracts (`make top-views`, `make tile-views`) stop their
   obstructions at the extent of the block's shapes, so their outer edges
   are open by about a micron; `make handoff` widens them to the die. The
