@@ -354,17 +354,19 @@ Figures
 -------
 
 The figures below come from the closure build's second ECO (flow of commit
-``f0a0634``). The hand-off is its eighth attempt's eco_branch variant
-(flow of ``7aa4567``), which gives ``SIGNOFF PASS`` and whose sign-off
-differs in these figures: setup +3.55 ps at SS, hold met at every corner
-(+7.0 ps at FF), port registers within 43.5 ps of the mean, no signal pin
-over the slew limit (worst 315.7 ps), clock-pin slew 40.7 ps at TT, and the
-same drop and power (runs/top_closure.rst). The main register branch's
-root buffer is SLVT, which clocks its 4,122 registers 6.4 ps earlier at SS
-than the output register's branch; the port budgets count from the mean
-that this sets. Its input data pins of the L1 return and span
-ports carry hold delay buffers, and 16 output registers a clock delay
-buffer of their own (``eco_trim_*`` cells).
+``f0a0634``), not from the hand-off. The hand-off is the top's eco_hold_vt
+variant of the build at the current RTL (runs/repaired_build.rst), which
+gives ``SIGNOFF PASS`` and whose sign-off differs in these figures: setup
++0.51 ps at SS, hold met at every corner (+3.9 ps at FF), ``clk`` mean
+arrival 507.2 ps at SS, 386.1 ps at TT and 317.7 ps at FF, port registers
+within 45.6 ps of the mean at SS (the latest ``tex_data[477]``), no signal
+pin over the slew limit (worst 316.0 ps), clock-pin slew 43.8 ps at TT, IR
+drop 1.93% and power 160.9 mW. Two buffers of the register tree
+(``clkbuf_1_0_0_clk`` and ``clkbuf_leaf_15_clk``) are SLVT and clock their
+registers earlier than the output register's branch; the port budgets
+count from the mean that this sets. Its input data pins of the L1 return
+and span ports carry hold delay buffers, some of them RVT, and 17
+registers a clock delay buffer of their own (``eco_trim_*`` cells).
 
 The table below is the only place where measured figures stand. Its runs
 are these.

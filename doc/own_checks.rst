@@ -32,7 +32,7 @@ when:
 - a scan enable pin is not driven by ``scan_en`` without inversion.
 
 This script and the reset simulation below build their cell models from the
-functions in the ASAP7 Liberty files (LVT and SLVT, TT corner) for exactly
+functions in the ASAP7 Liberty files (LVT, SLVT and RVT, TT corner) for exactly
 the cells that the netlists use, with no delay. The SRAM is the project's own
 model of ``fakeregfile_128x64`` (``rtl/macros/fakeregfile_128x64.sv``), and
 tap and filler cells get empty modules. The testbench, the models and the
@@ -246,7 +246,7 @@ OpenSTA. It reads the tile's and the top's ``6_final.v``, links
 (``read_spef -path``), and then the top's constraints of the mode with every
 clock propagated. A net that crosses a tile's edge is annotated from both
 files, which OpenSTA joins at the tile's pin. Each mode (``func`` and
-``shift``) and corner (SS and FF, LVT and SLVT cells) is a session of its
+``shift``) and corner (SS and FF, LVT, SLVT and RVT cells) is a session of its
 own, and each reports setup and hold WNS and TNS and the ten worst endpoints
 of each check.
 
@@ -533,53 +533,53 @@ Runs on the hand-off databases
 ------------------------------
 
 The results above come from the netlists that stood while the scripts were
-written. The runs below are on the hand-off databases: the tile's ECO
-variant (``build/tile/results/asap7/cancale_tile/eco``, commit ``58dc196``)
-and the top's eco_branch variant of the closure build's eighth attempt
-(``build/top/results/asap7/cancale_tex/eco_branch``, built by the flow of
-commit ``7aa4567``), each run by its ``make own-...`` target. The top's
-rows (scan, reset, flat timing, port skew, Vt share) were run on that
-variant; the tile-only rows (``own-scan-tile``, ``own-reset-tile``,
-``own-loop-report``) are from their runs on the same tile databases for
-the third attempt, and the tile has not changed since.
+written. The runs below are on the hand-off databases of the build at the
+current RTL: the tile's ECO variant
+(``build/tile/results/asap7/cancale_tile/eco``, built from an empty build
+folder at commit ``ba383e9``) and the top's eco_hold_vt variant
+(``build/top/results/asap7/cancale_tex/eco_hold_vt``, built by the flow of
+the README's commit), each run by its ``make own-...`` target on those
+databases (runs/repaired_build.rst, *Sign-off of the hand-off*).
 
 =====================  ==============================================  =====================================
 target                 netlists                                        result
 =====================  ==============================================  =====================================
 ``own-scan-tile``      tile ECO ``6_final.v``                          pass, 2 chains of 1,871 flops, each
                                                                        inverting 1,871 times
-``own-scan-top``       top eco_branch, tile ECO ``6_final.v``          pass, 19 chains: 16 through the tiles
+``own-scan-top``       top eco_hold_vt, tile ECO ``6_final.v``         pass, 19 chains: 16 through the tiles
                                                                        (1,871 flops), 2,538 and 2,539 flops
-                                                                       on clk, 668 on pclk; 2,603 bits
+                                                                       on clk, 669 on pclk; 2,603 bits
                                                                        shifted through each
 ``own-reset-tile``     tile ECO ``6_final.v``                          pass, 4 of 4 control outputs unknown
                                                                        before reset, 200 samples, none
                                                                        unknown after
-``own-reset-top``      top eco_branch, tile ECO ``6_final.v``          pass, 6 of 6 control outputs unknown
+``own-reset-top``      top eco_hold_vt, tile ECO ``6_final.v``         pass, 6 of 6 control outputs unknown
                                                                        before reset, 1,013 samples, none
                                                                        unknown after
 ``own-loop-report``    tile ECO ``6_final.v`` and                      pass, 71 loop registers, ten worst
-                       ``6_final.spef``, SS                            paths +159.2 to +395.0 ps, depth 5 to
-                                                                       14, no SLVT cell on them
-``own-flat-timing``    top eco_branch, tile ECO ``6_final.v``          pass: func setup +7.49 ps at SS, hold
-                       and ``6_final.spef``                            +8.92 ps at SS (``l1_ret_data[17]``)
-                                                                       and +0.71 ps at FF (``tex_ready``);
+                       ``6_final.spef``, SS                            paths +110.7 to +474.9 ps, depth 5 to
+                                                                       12, no SLVT cell on them
+``own-flat-timing``    top eco_hold_vt, tile ECO ``6_final.v``         pass: func setup +7.28 ps at SS, hold
+                       and ``6_final.spef``                            +3.26 ps at SS (``l1_ret_data[504]``)
+                                                                       and +1.48 ps at FF (``tex_ready``);
                                                                        shift met
-``own-port-skew``      top eco_branch ``6_final.odb``,                 pass, 492 filter-port registers
-                       ``6_final.spef``                                within 45.2 ps at SS, 38.0 ps at TT,
-                                                                       34.9 ps at FF (limit 80 ps)
-``own-vt-share``       tile ECO and top eco_branch ``6_final.v``       pass, 0.95% SLVT in the tile, 5.55%
-                                                                       (1,876 of 33,808) in the top
+``own-port-skew``      top eco_hold_vt ``6_final.odb``,                pass, 492 filter-port registers
+                       ``6_final.spef``                                within 32.7 ps at SS, 25.8 ps at TT,
+                                                                       22.4 ps at FF (limit 80 ps)
+``own-vt-share``       tile ECO and top eco_hold_vt ``6_final.v``      pass, 0.87% SLVT in the tile, 4.99%
+                                                                       (1,710 of 34,295) in the top, which
+                                                                       also holds 68 RVT cells
 =====================  ==============================================  =====================================
 
-Flat timing missed input hold on the fifth attempt's hand-off by 2.94 ps
-at SS and 4.53 ps at FF; the top's last routed repair
-(``flow/top/eco_trim.tcl``) gave those input paths the margin that the flat
-reference needs (see above), and it has passed since, now with 0.71 ps of
-hold left at FF. The eighth attempt's branch skew moved the top's main
-branch 6.4 ps earlier at SS; flat, whose mean counts the tiles' registers
-too, that moved the budgets' reference by well under a picosecond, and the
-main branch's capture from the output register's branch now sets the
-flat setup (+7.49 ps). Flat, the top's setup paths behind ``tex_ready``
-read more than sign-off does (+3.55 ps): the two count the input budget
-from different reference arrivals (runs/top_closure.rst).
+Flat timing counts the input budgets from the register nearest the mean
+clock arrival of every register of both levels, and the top's own timing
+from that of the top's registers alone. On the current build's eco_branch
+variant the two references stood 12.8 ps apart at FF and 17.1 ps at SS,
+and the flat timing missed input hold at FF by 4.45 ps, since the stages
+before had held input hold to 11 ps at FF. The input hold swaps
+(``flow/top/eco_hold_vt.tcl``) give those paths the offset and about 2 ps
+more, and the flat timing passes on the eco_hold_vt variant with 1.48 ps
+of hold left at FF. Flat, the top's setup paths behind ``tex_ready`` read
+more than sign-off does (+0.51 ps), for the same reason; the flat setup
+is set by a path between the top's registers (+7.28 ps,
+runs/repaired_build.rst).

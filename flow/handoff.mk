@@ -9,7 +9,8 @@ HANDOFF_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$
   NUM_CORES=$(HANDOFF_THREADS)
 HANDOFF_TILE_VIEWS := $(TILE_HANDOFF)/cancale_tile.lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(TILE_HANDOFF)/cancale_tile_$(corner).lib)
-HANDOFF_TOP_ORFS = $(HANDOFF_ORFS) DESIGN_CONFIG=$(TOP_CONFIG) TILE_LEF=$(abspath $(word 1,$(HANDOFF_TILE_VIEWS))) \
+# the top's hand-off database holds RVT cells (flow/top/eco_hold_vt.tcl)
+HANDOFF_TOP_ORFS = $(HANDOFF_ORFS) DESIGN_CONFIG=$(TOP_CONFIG) ASAP7_USE_VT='LVT SLVT RVT' TILE_LEF=$(abspath $(word 1,$(HANDOFF_TILE_VIEWS))) \
   TILE_LIB_SLOW=$(abspath $(word 2,$(HANDOFF_TILE_VIEWS))) TILE_LIB_TYPICAL=$(abspath $(word 3,$(HANDOFF_TILE_VIEWS))) \
   TILE_LIB_FAST=$(abspath $(word 4,$(HANDOFF_TILE_VIEWS)))
 

@@ -550,30 +550,108 @@ Its ten worst hold paths at FF run from ``l1_ret_data`` to the return
 word registers (-4.45 to -1.56 ps) and from ``tex_ready`` to the output
 register (-2.53 to -1.41 ps).
 
+Input hold swaps
+~~~~~~~~~~~~~~~~
+
+The top alone and the flat timing read the same input hold paths 12.8 ps
+apart at FF and 17.1 ps apart at SS on the eco_branch variant
+(``l1_ret_data[459]`` to ``gen_return_word[7].u_word.q[11]``: +8.36 ps in
+the top's own session, -4.45 ps flat; ``l1_ret_data[494]`` at SS: +17.73
+against +0.61 ps). The capture clock is the same in both (339.94 ps at FF);
+the input delay's reference, the register nearest the mean arrival, is
+297.63 ps at FF in the top's session and 284.82 ps flat, where the tiles'
+registers count too. The stages before the branch skew held input hold to
+11 ps at FF, which no longer covered that offset.
+
+A new stage after the branch skew (``flow/top/eco_hold_vt.tcl``, ``make
+top-eco-hold-vt``) takes the cells of input hold paths below ``slow:20
+typical:15 fast:15`` one step slower, SLVT to LVT or LVT to RVT, from the
+endpoint back, where every pin of the cell and of its inputs' drivers
+keeps its setup (or 3 ps) and hold (or 3 ps) and no pin goes over its slew
+limit. It leaves registers and clock cells alone, so no clock arrival and
+neither the mean nor the port-register window moves, and it changes no
+wire. The variant reads the RVT Liberty and LEF (``ASAP7_USE_VT``), and its
+stream out merges the RVT layouts. On the eco_branch variant (36 minutes
+for the stage, 40 with the report and the GDS)::
+
+    [INFO FLW-0776] source database as read: slow setup 2.83 hold 17.73 ps; typical setup 70.02 hold 12.30 ps; fast setup 105.62 hold 3.93 ps; 0 slew misses
+    [INFO FLW-0775] 79 endpoints below the input hold figure at some corner
+    [INFO FLW-0773] u_return_router.gen_return_word[7].u_word.q[11]$_DFF_P_/D: eco_trim_hold_7 BUFx2_ASAP7_75t_SL to BUFx2_ASAP7_75t_L, input hold at fast 8.36 to 10.13 ps
+    [INFO FLW-0773] u_return_router.gen_return_word[7].u_word.q[11]$_DFF_P_/D: wire23937 BUFx10_ASAP7_75t_L to BUFx10_ASAP7_75t_R, input hold at fast 10.13 to 12.56 ps
+    [INFO FLW-0773] u_return_router.gen_return_word[7].u_word.q[11]$_DFF_P_/D: hold15401 BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_R, input hold at fast 12.56 to 14.56 ps
+    [INFO FLW-0773] u_return_router.gen_return_word[7].u_word.q[11]$_DFF_P_/D: input462 BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_R, input hold at fast 14.56 to 16.45 ps
+    [INFO FLW-0774] u_pixel_collector.tex_data[164]$_DFFE_PP_/D: _21279_ OA21x2_ASAP7_75t_SL to OA21x2_ASAP7_75t_L undone (setup at _21279_/A2 2.83 to -4.19 ps)
+    [INFO FLW-0771] u_pixel_collector.beat[426]$_DFFE_PP_/D stays below the figure: input hold slow 38.44, typical 22.89, fast 14.29 ps
+    [INFO FLW-0771] u_pixel_collector.tex_data[164]$_DFFE_PP_/D stays below the figure: input hold slow 38.17, typical 21.62, fast 14.30 ps
+    [INFO FLW-0770] 101 cells one step slower; 2 of 79 endpoints stay below the figure
+    [INFO FLW-0776] after the swaps: slow setup 2.83 hold 20.37 ps; typical setup 70.06 hold 12.30 ps; fast setup 105.64 hold 3.93 ps; 0 slew misses
+
+It took 68 LVT cells to RVT (43 of them BUFx2, the L1 return path's input
+and hold buffers) and 33 SLVT cells to LVT (the last OA211 and AOI21 of the
+output register's ``tex_ready`` paths). It refused 10 swaps, each on
+setup: the ``tex_ready`` input buffers, the first gate behind them and
+enable buffers after it, and one OA211 whose setup would have gone from
+16.89 to 0.96 ps.
+Two endpoints behind ``tex_ready`` stay at 14.3 ps at FF, 0.7 ps below the
+figure, whose 2.2 ps over the offset leaves them above 0 in the flat
+timing. The flow's final report of the variant reads +2.83 ps of setup at
+SS, since the stage wrote its SDC from constraints read on the eco_branch
+database, with the port budgets' reference as the branch skew left it.
+
+Sign-off of the hand-off
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/cancale_tex.toml`` reads the eco_hold_vt variant.
+``signoff run signoff/cancale_tex.toml -j 10 --record`` on it gave (logs
+in ``build/signoff_runs/top``; 21 minutes, most of them in DRC)::
+
+    PASS  slack        33 of 33 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    SIGNOFF PASS cancale_tex: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Against the eco_branch variant, hold at SS rose from +17.1 to +19.7 ps
+(``l1_ret_data[504]``), setup at TT from +68.6 to +68.7 ps, and no other
+figure moved: setup +0.51 ps at SS, hold +12.3 ps at TT and +3.9 ps at
+FF (a scan link), port registers within 45.6 ps of the mean, worst signal
+slew 316.0 ps, clock-pin slew 43.8 ps, IR drop 1.93% and 1.67% at 160.9
+mW, 0 DRC in 202 windows, LVS pass. ``--record`` updated the top's row of
+``runs/signoff.csv``.
+
+The project's own checks on the same databases all pass: ``make
+own-flat-timing``::
+
+    mode   corner  setup WNS  setup TNS  hold WNS  hold TNS
+    func   slow         7.28       0.00      3.26      0.00
+    func   fast       118.34       0.00      1.48      0.00
+    shift  slow       719.84       0.00     20.95      0.00
+    shift  fast       816.12       0.00      3.93      0.00
+    flat timing PASS
+
+with ``tex_ready`` to ``beat[426]`` (+1.48 ps) and ``tex_data[164]``
+(+1.49 ps) worst at FF, 12.81 ps under the stage's reading of the same
+paths; ``make own-port-skew`` (32.7 ps at SS, unchanged), ``make
+own-vt-share`` (4.99% SLVT, 1,710 of 34,295, and 68 RVT), ``make
+own-scan-top`` (19 chains) and ``make own-reset-top``. The scan and reset
+checks and the flat timing now read the RVT Liberty as well.
+
 Not done
 --------
 
-- The project's flat timing of both levels (``make own-flat-timing``) on
-  the eco_branch variant fails hold at FF in func mode: -4.45 ps (TNS
-  -30.79 ps), from ``l1_ret_data[459]`` to
-  ``u_return_router.gen_return_word[7].u_word.q[11]``, with nine more paths
-  from ``l1_ret_data`` and ``tex_ready`` under 0. Setup at SS passes
-  (+7.28 ps), as does hold at SS (+0.61 ps) and shift mode. The stages after
-  the last repair weigh input hold at the flat timing's 11 ps margin at
-  FF (the split, the swaps), but the branch skew stage holds every path
-  to 3 ps only, and its two swaps move the mean clock arrival, which the
-  port budgets count from, 1.18 ps earlier at FF.
 - ``make signoff`` of both levels has not been run in one go.
+- The flat timing's hold at FF is +1.48 ps, on two paths from
+  ``tex_ready`` that stay 0.7 ps below the swap stage's figure; the cells
+  left on them are on ``tex_ready``'s setup-critical fan-out.
 
 Next
 ----
 
-- Input hold at FF in the flat timing: the paths that miss have setup to
-  spare (the return words' data pins read 255 to 303 ps at SS in the last
-  repair's log), so slower
-  threshold voltages on their hold delays and gates, which change no
-  wire, are the first fix to try. The branch skew stage should also weigh
-  input hold at the flat timing's margin, as the stages before it do.
+- The input hold swaps take the offset between the top's reading and the
+  flat one as a figure measured once (12.8 ps at FF). A stage that reads
+  the mean of both levels, from the tiles' clock insertion in their
+  views, would follow it as the clock changes.
 - Each full detailed reroute of the top moves setup on paths that no
   stage touched by several picoseconds (``net9340``'s far wire went from
   34.8 to 47.8 ps). A reroute of the changed nets alone stopped on

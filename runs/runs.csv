@@ -95,3 +95,6 @@ top_rebuild_eco_branch_w44_2_stopped,top,branch skew on the eco_vt2 variant with
 top_rebuild_eco_branch,top,branch skew on the eco_vt2 variant with a 46 ps window (make top-eco-branch; clkbuf_1_0_0_clk and clkbuf_leaf_15_clk to SLVT; the stage's figures with port paths moved by the mean's change; window 45.55 ps),1.78,,3.93,,0,,
 top_rebuild_signoff,top,whole sign-off of the rebuilt top's eco_branch variant (signoff run signoff/cancale_tex.toml -j 12 --record; SIGNOFF PASS with 29 checks; window 45.6 ps at SS; IR 1.93%; 160.9 mW; logs build/signoff_runs/top),0.51,0.00,3.93,,0,4897.82,34295
 top_rebuild_flat_timing,top,project's flat timing of both levels on the rebuilt top's eco_branch variant (make own-flat-timing; FAIL: func hold -4.45 ps at FF from l1_ret_data[459]; func setup +7.28 ps and hold +0.61 ps at SS; shift met),7.28,0.00,-4.45,,,,
+top_rebuild_eco_hold_vt,top,input hold swaps on the eco_branch variant (make top-eco-hold-vt; 68 LVT cells to RVT and 33 SLVT cells to LVT on input hold paths below slow:20 typical:15 fast:15; 2 of 79 endpoints stay at 14.3 ps at FF; the stage's figures; no wire change),2.83,,3.93,,,,
+top_rebuild_hold_vt_signoff,top,whole sign-off of the rebuilt top's eco_hold_vt variant (signoff run signoff/cancale_tex.toml -j 10 --record; SIGNOFF PASS with 29 checks; hold +19.7 ps at SS; window 45.6 ps at SS; IR 1.93%; 160.9 mW; logs build/signoff_runs/top),0.51,0.00,3.93,,0,4897.8,34295
+top_rebuild_hold_vt_flat_timing,top,project's flat timing of both levels on the rebuilt top's eco_hold_vt variant (make own-flat-timing; PASS: func hold +1.48 ps at FF from tex_ready to beat[426] and +3.26 ps at SS; func setup +7.28 ps at SS; shift met),7.28,0.00,1.48,,,,

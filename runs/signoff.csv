@@ -17,7 +17,7 @@ cancale_tex,exceptions,19
 cancale_tex,hold_slack_ns,0.003934
 cancale_tex,max_delays_ns,0.938
 cancale_tex,period_ns,0.938
-cancale_tex,power_mw,160.908
+cancale_tex,power_mw,160.904
 cancale_tex,setup_slack_ns,0.00051
 cancale_tex,synth_cells,19386
 cancale_tex,timed_endpoints,35391

@@ -31,7 +31,7 @@ class CheckError(Exception):
 
 def liberty_files():
     files = []
-    for vt in ("LVT", "SLVT"):
+    for vt in ("LVT", "SLVT", "RVT"):
         for group in ("AO", "OA", "INVBUF", "SIMPLE", "SEQ"):
             found = sorted(glob.glob(os.path.join(LIB_DIR, f"asap7sc7p5t_{group}_{vt}_TT_nldm_2*.lib*")))
             if not found:

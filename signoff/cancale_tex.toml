@@ -69,5 +69,5 @@ reason = "scan flops replace the plain flops after the floorplan, and the top's 
 
 [files]
 synth = "build/top/results/asap7/cancale_tex/base/1_2_yosys.v"
-odb = "build/top/results/asap7/cancale_tex/eco_branch/6_final.odb"
-gds = "build/top/results/asap7/cancale_tex/eco_branch/6_final.gds"
+odb = "build/top/results/asap7/cancale_tex/eco_hold_vt/6_final.odb"
+gds = "build/top/results/asap7/cancale_tex/eco_hold_vt/6_final.gds"

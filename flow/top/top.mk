@@ -46,7 +46,7 @@ TOP_CTS_INPUTS := flow/top/clock_tree.tcl flow/top/cts_repair.tcl flow/top/tile_
 TOP_FINAL_INPUTS := flow/top/layer_rc.tcl flow/top/final_timing.tcl
 
 .PHONY: top-tile-views top-standin top-synth top-floorplan top-place top-global-route top-cts top-grt top-route \
-  top-final top-eco top-eco-fix top-eco-swap top-eco-trim top-eco-split top-eco-vt top-eco-split2 top-eco-vt2 top-eco-skew top-eco-clock-vt top-eco-branch top-views top-power-sources top-checks top-picture top-final-picture
+  top-final top-eco top-eco-fix top-eco-swap top-eco-trim top-eco-split top-eco-vt top-eco-split2 top-eco-vt2 top-eco-skew top-eco-clock-vt top-eco-branch top-eco-hold-vt top-views top-power-sources top-checks top-picture top-final-picture
 
 TOP_STANDIN_WIDTH ?= 64
 TOP_STANDIN_HEIGHT ?= 81
@@ -86,10 +86,10 @@ top-route: top-grt
 # tiles' layout merged
 # hand-off views of the top, each corner in a session of its own
 TOP_VIEW_INPUTS := flow/common/abstract.tcl constraints/top/func.sdc
-top-views: top-eco-branch
-	$(call staged,$(TOP_STAMPS)/views,$(TOP_VIEW_INPUTS),$(TOP_STAMPS)/eco_branch,$(TOP_SETTINGS),\
+top-views: top-eco-hold-vt
+	$(call staged,$(TOP_STAMPS)/views,$(TOP_VIEW_INPUTS),$(TOP_STAMPS)/eco_hold_vt,$(TOP_SETTINGS) $(TOP_RVT),\
 	  for corner in slow typical fast; do \
-	    $(TOP_ORFS) FLOW_VARIANT=eco_branch TILE_LIB_TYPICAL=$(abspath $(TOP_TILE_DIR)/cancale_tile_typical.lib) DONT_USE_CELLS='$(DONT_USE)' \
+	    $(TOP_ORFS) FLOW_VARIANT=eco_hold_vt $(TOP_RVT) TILE_LIB_TYPICAL=$(abspath $(TOP_TILE_DIR)/cancale_tile_typical.lib) DONT_USE_CELLS='$(DONT_USE)' \
 	      ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=6_final RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
 	      RUN_LOG_NAME_STEM=abstract_$$corner run || exit 1; \
 	  done)
@@ -273,8 +273,7 @@ top-eco-clock-vt: top-eco-vt
 # whose reference moves with the mean clock arrival, gain more than the
 # paths between registers lose, with hold kept and the port-register
 # window within 46 ps (sign-off's limit is 5% of the period, 46.9 ps). No
-# wire changes. Its result, the eco_branch
-# variant, is the top's hand-off.
+# wire changes. Its result is the eco_branch variant.
 TOP_BRANCH_RESULTS := build/top/results/asap7/cancale_tex/eco_branch
 TOP_BRANCH_SETTINGS := ECO_BRANCH_MIN_REGS=200 ECO_BRANCH_HOLD_MARGIN=3 ECO_BRANCH_WINDOW=46 \
   ECO_BRANCH_PORTS='tex_ready tex_valid tex_data[*] l1_req_ready l1_ret_valid l1_ret_data[*] l1_req_valid l1_req_data[*] l1_ret_credit span_valid span_data[*] span_ready'
@@ -285,7 +284,29 @@ top-eco-branch: top-eco-vt2
 	    $(TOP_THREE_CORNERS) $(TOP_BRANCH_SETTINGS) RUN_SCRIPT=$(CURDIR)/flow/top/eco_branch.tcl RUN_LOG_NAME_STEM=eco_branch run && \
 	  $(TOP_ORFS) FLOW_VARIANT=eco_branch DONT_USE_CELLS='$(DONT_USE)' do-6_final.sdc do-6_report do-gds,cat flow/top/config.mk)
 
-TOP_HANDOFF_RESULTS := $(TOP_BRANCH_RESULTS)
+# Threshold-voltage swaps for hold from input ports on the eco_branch top
+# (flow/top/eco_hold_vt.tcl), judged on its extraction at three corners: the
+# top alone times input paths from the register nearest the mean clock
+# arrival of its own registers, the project's flat timing from the one
+# nearest that of every register of both levels, whose arrival was 12.8 ps
+# earlier at FF and 17.1 ps at SS on the eco_branch database (the same
+# input hold paths read both ways), so the figures below are that offset
+# and about 2 ps. The cells of input hold
+# paths below ECO_HOLD_VT_INPUT_HOLD go one step slower (SLVT to LVT, LVT to
+# RVT) where setup, hold and slew allow. No wire or clock changes. The
+# variant's libraries, layout and stream out take the RVT cells in (TOP_RVT).
+# Its result, the eco_hold_vt variant, is the top's hand-off.
+TOP_HOLD_VT_RESULTS := build/top/results/asap7/cancale_tex/eco_hold_vt
+TOP_HOLD_VT_SETTINGS := ECO_HOLD_VT_SETUP_MARGIN=3 ECO_HOLD_VT_HOLD_MARGIN=3 \
+  ECO_HOLD_VT_INPUT_HOLD='slow:20 typical:15 fast:15' ECO_HOLD_VT_STEPS='SL:L L:R'
+top-eco-hold-vt: top-eco-branch
+	$(call staged,$(TOP_STAMPS)/eco_hold_vt,flow/top/eco_hold_vt.tcl $(TOP_FINAL_INPUTS) $(TOP_TILE_GDS),$(TOP_STAMPS)/eco_branch,$(TOP_SETTINGS) $(TOP_HOLD_VT_SETTINGS) $(TOP_RVT),\
+	  mkdir -p $(TOP_HOLD_VT_RESULTS) && cp $(TOP_BRANCH_RESULTS)/5_route.sdc $(TOP_HOLD_VT_RESULTS)/ && \
+	  $(TOP_ORFS) FLOW_VARIANT=eco_hold_vt $(TOP_RVT) DONT_USE_CELLS='$(DONT_USE)' ECO_SOURCE=$(CURDIR)/$(TOP_BRANCH_RESULTS) \
+	    $(TOP_THREE_CORNERS) $(TOP_HOLD_VT_SETTINGS) RUN_SCRIPT=$(CURDIR)/flow/top/eco_hold_vt.tcl RUN_LOG_NAME_STEM=eco_hold_vt run && \
+	  $(TOP_ORFS) FLOW_VARIANT=eco_hold_vt $(TOP_RVT) DONT_USE_CELLS='$(DONT_USE)' do-6_final.sdc do-6_report do-gds,cat flow/top/config.mk)
+
+TOP_HANDOFF_RESULTS := $(TOP_HOLD_VT_RESULTS)
 
 # feed points of the chip grid for sign-off's drop analysis, from the straps
 top-power-sources: top-global-route flow/top/power_sources.py
@@ -310,6 +331,6 @@ top-picture: top-global-route
 
 # picture of the routed top from its merged hand-off GDS: the top cell's own
 # routing, without the supply mesh above M7
-top-final-picture: top-eco-branch flow/top/final_picture.py
+top-final-picture: top-eco-hold-vt flow/top/final_picture.py
 	klayout -zz -r flow/top/final_picture.py -rd layout=$(TOP_HANDOFF_RESULTS)/6_final.gds \
 	  -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd out=$(TOP_HANDOFF_RESULTS)/routed.png

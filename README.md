@@ -12,7 +12,7 @@ two-level hard macro: eight identical tiles (`cancale_tile`, one 128 x 64
 
 ![routed top, 353.5 x 271.9 um, eight tiles around the spine](runs/top_routed.png)
 
-The picture is the top's hand-off GDS (eco_branch variant of the
+The picture is the top's hand-off GDS (eco_hold_vt variant of the
 rebuild at the current RTL), drawn by
 `flow/top/final_picture.py` (`make top-final-picture`): the top cell's own
 routing, M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7 teal, with the
@@ -27,10 +27,11 @@ in reset), and the tile's constraints at `2d355b8` (the SRAM's 10% derate
 now reaches its setup and hold checks). The tile is laid out again from
 that RTL and gives `SIGNOFF PASS`. The top is laid out again from that
 RTL, repaired by its routed stages (the load split among them, added at
-`d83aa44`), and gives `SIGNOFF PASS` with 29 checks, at +0.51 ps of setup
-at SS. The project's flat timing of both levels misses hold at FF on it by
-4.45 ps, which is open (runs/repaired_build.rst). Both pictures are of
-this build.
+`d83aa44`, and the input hold swaps, added at this README's commit), and gives
+`SIGNOFF PASS` with 29 checks, at +0.51 ps of setup at SS. The project's
+own checks pass on both levels, the flat timing of both levels among them
+(+1.48 ps of hold at FF), which the last stage mended
+(runs/repaired_build.rst). Both pictures are of this build.
 
 ## Targets and results
 
@@ -40,8 +41,8 @@ variant built from an empty build folder at commit `2d355b8`, and again
 from an empty build folder at `ba383e9` (the tile's sources are unchanged
 since `2d355b8`), with the same figures to the last digit, with the
 testbench of `585d10c` (logs in `build/signoff_runs/tile`). Top figures
-are from the whole `signoff run signoff/cancale_tex.toml -j 12 --record`
-on the top's eco_branch variant of the rebuild, built by the flow of
+are from the whole `signoff run signoff/cancale_tex.toml -j 10 --record`
+on the top's eco_hold_vt variant of the rebuild, built by the flow of
 this README's commit from the RTL of `585d10c` (logs in
 `build/signoff_runs/top`), and from the project's own checks on the same
 databases. Both runs are recorded in `runs/signoff.csv`. Earlier top figures come from the runs' records in
@@ -75,13 +76,13 @@ CI runs).
 | top clock tree | tiles balanced with the top | tile pins 267.9 to 268.6 ps, registers 537.8 ps mean, tile insertion 264.3 ps (SS, after the tree, late arrivals, closure build); 507.2 ps mean arrival at sign-off | runs/top_closure.rst; top sign-off |
 | top port registers | within 5% of the period of the mean arrival | 45.6 ps at SS, 38.0 ps at TT, 34.3 ps at FF (limit 46.9 ps), latest `tex_data[477]` | top sign-off |
 | filter-port register skew | at most 80 ps | 32.7 ps at SS, 25.8 ps at TT, 22.4 ps at FF | `make own-port-skew` |
-| top setup and hold | met in both modes at SS, TT, FF | met: setup +0.51 ps (func, SS, `tex_ready` to `tex_data[261]`), +68.6 ps at TT, +105.1 ps at FF; hold +17.1 ps at SS, +12.3 ps at TT, +3.9 ps at FF | top sign-off |
+| top setup and hold | met in both modes at SS, TT, FF | met: setup +0.51 ps (func, SS, `tex_ready` to `tex_data[261]`), +68.7 ps at TT, +105.1 ps at FF; hold +19.7 ps at SS, +12.3 ps at TT, +3.9 ps at FF | top sign-off |
 | top slew | 320 ps signals, 60 ps clock pins at TT | met: worst signal pin 316.0 ps at SS (`place12051/A`); clock pins worst 43.8 ps at TT | top sign-off |
-| flat timing across both levels | met | **missed**: func hold -4.45 ps at FF (TNS -30.79 ps; `l1_ret_data[459]` to a return word register, with `tex_ready` paths to the output register among ten under 0); func setup +7.28 ps and hold +0.61 ps at SS; shift met | `make own-flat-timing` |
+| flat timing across both levels | met | met: func hold +1.48 ps at FF (`tex_ready` to the output stage's `beat[426]`) and +3.26 ps at SS (`l1_ret_data[504]` to a return word register); func setup +7.28 ps at SS; shift setup +719.8 ps, hold +3.93 ps at FF | `make own-flat-timing` |
 | top DRC, LVS, routing | clean | 0 DRC in the 202 of 1,008 windows that the deck ran on, LVS pass, 0 router violations | top sign-off |
 | static IR drop, top | at most 2% | 1.93% (VSS, 13.5 mV), 1.67% (VDD, 11.7 mV), at 160.9 mW | top sign-off |
 | top power | - | 160.9 mW at TT on `test=workload`, 142.9 mW of it in the tiles (the run's macro power) | top sign-off |
-| SLVT share, top | at most 32% of cells | 5.08% (1,743 of 34,295) | `make own-vt-share` |
+| SLVT share, top | at most 32% of cells | 4.99% (1,710 of 34,295; 68 RVT) | `make own-vt-share` |
 | scan shift, top | every chain shifts | 19 chains pass: 16 of 1,871 flops through the tiles, 2,538 and 2,539 on clk, 669 on pclk | `make own-scan-top` |
 | four-state reset, top | no control output unknown | pass on the routed netlists of both levels | `make own-reset-top` |
 
@@ -134,22 +135,24 @@ The whole sign-off runs outside CI:
     make signoff
 
 It builds the tile to its routed, ECO-repaired database and views
-(`make tile-views`), the top to GDS and through its nine routed repair
+(`make tile-views`), the top to GDS and through its ten routed repair
 stages (`make top-eco`, `make top-eco-fix`, `make top-eco-swap`,
 `make top-eco-trim`, `make top-eco-split`, `make top-eco-vt`,
-`make top-eco-split2`, `make top-eco-vt2`, `make top-eco-branch`: the
+`make top-eco-split2`, `make top-eco-vt2`, `make top-eco-branch`,
+`make top-eco-hold-vt`: the
 first ECO, the second repair judged on the first's extraction,
 threshold-voltage swaps that change no wire, the last repair with clock
 delays on single registers and hold delays on input paths, a load split
 that gives a long many-load net on a path short of setup copies of its
 driver for its far loads and sizes them, threshold-voltage swaps for slew
-and setup, the split and the swaps once more, and the branch skew, one
+and setup, the split and the swaps once more, the branch skew, one
 clock buffer to SLVT that brings the main register branch and the port
-budgets' reference earlier),
-whose eco_branch variant is the top's hand-off (`make top-eco-skew` and
+budgets' reference earlier, and slower threshold voltages on input hold
+paths, to the margin that the flat timing of both levels needs),
+whose eco_hold_vt variant is the top's hand-off (`make top-eco-skew` and
 `make top-eco-clock-vt`, two stages tried and not kept, are not on this
 path), with its views (`make top-views TOP_TILE_VIEWS=placed`), runs
-`signoff run` on both levels (the top's reads the eco_branch variant),
+`signoff run` on both levels (the top's reads the eco_hold_vt variant),
 and then the
 project's own checks, each also a target of its own: `own-scan-tile`,
 `own-scan-top`, `own-reset-tile`, `own-reset-top`, `own-flat-timing`,
@@ -224,8 +227,7 @@ the hand-off views (`make handoff`) and the integration notes
 placement. The top at the current RTL is laid out from the same empty
 build folder, repaired by its routed stages and signed off with its
 record (runs/repaired_build.rst); its scan shift, four-state reset,
-filter-port skew and Vt share pass on it, and its flat timing misses
-hold at FF (below).
+filter-port skew, Vt share and the flat timing of both levels pass on it.
 
 The top's closure build (runs/top_closure.rst) carries the first build's
 ECO fixes into the flow: the spine's via stacks cut to 8 rows at the
@@ -313,21 +315,29 @@ swap stage reads the constraints. A second pass, on the swapped database,
 sized a 16-load enable buffer down (-1.8 ps). The branch skew stage, with
 its window at 46 ps, took two clock buffers to SLVT (+1.78 ps). The whole
 sign-off of that eco_branch variant gives `SIGNOFF PASS` with 29 checks
-(runs/repaired_build.rst, *Load split* and *Second load split*).
+(runs/repaired_build.rst, *Load split* and *Second load split*), but the
+project's flat timing of both levels missed hold at FF on it by 4.45 ps.
+The top alone counts its input budgets from the register nearest the mean
+clock arrival of its own registers, the flat timing from that of every
+register of both levels, which arrived 12.8 ps earlier at FF and 17.1 ps
+at SS, and the stages before had held input hold to 11 ps at FF. A last
+stage (`flow/top/eco_hold_vt.tcl`, `make top-eco-hold-vt`) takes the cells
+of input hold paths below 20 ps at SS, 15 at TT and 15 at FF one step
+slower (68 LVT cells to RVT, 33 SLVT cells to LVT) where setup, hold and
+slew allow, with no wire or clock change. Its eco_hold_vt variant, the
+top's hand-off, gives `SIGNOFF PASS` with 29 checks, and the flat timing
+passes on it (+1.48 ps of hold at FF; runs/repaired_build.rst, *Input
+hold swaps*).
 
 Open (`signoff/pending` has no row):
 
-- the project's flat timing of both levels (`make own-flat-timing`)
-  misses hold at FF in func mode on the top's hand-off: -4.45 ps (TNS
-  -30.79 ps), from `l1_ret_data[459]` to a return word register, with
-  `tex_ready` paths to the output register among the ten paths under 0.
-  It counts the port budgets from the mean arrival of every register of
-  both levels, which reads input hold about 10 ps lower than the top's
-  own timing; the stages after the last repair hold input paths to that
-  margin, except the branch skew, which holds every path to 3 ps and whose
-  two swaps brought the mean 1.18 ps earlier at FF. Slower threshold
-  voltages on those input hold paths, which have setup to spare, are the
-  next change (runs/repaired_build.rst, *Next*);
+- the flat timing's hold margin at FF is +1.48 ps, on two output-stage
+  paths from `tex_ready` (`beat[426]`, `tex_data[164]`) that stay 0.7 ps
+  below the input hold swaps' figure: every cell left on them that could
+  go slower is on `tex_ready`'s setup-critical fan-out. The offset
+  between the top's own reading and the flat one (12.8 ps at FF) was
+  measured on the eco_branch variant and is written into the stage's
+  figures; a stage that moves the clock changes it;
 - the top's setup margin at SS is +0.51 ps (`tex_ready` to
   `tex_data[261]`), and its port registers lie 45.6 ps from the mean
   against a limit of 46.9 ps. The rebuild's routed base read -35.87 ps,
@@ -346,12 +356,14 @@ Open (`signoff/pending` has no row):
   `make top-views`; from an empty build folder the tile takes 47 minutes
   to its views and the top about 1.8 hours to its routed base, and each of
   the top's six full detailed routes (the base and five routed repairs)
-  takes 40 minutes to an hour on 12 threads, so the top's whole chain
-  takes about 7.5 hours (runs/repaired_build.rst);
-- the flow's own final report of the eco_branch variant reads -1.77 ps of
-  setup, since the SDC that a stage writes keeps the port budgets as
-  measured on the extraction that it read; sign-off and the project's
-  checks read the constraints anew;
+  takes 40 minutes to an hour on 12 threads, and the input hold swaps
+  another 40 minutes on 4, so the top's whole chain takes about 8 hours
+  (runs/repaired_build.rst);
+- the flow's own final reports keep the port budgets as measured on the
+  extraction that a stage read, since the SDC that a stage writes keeps
+  them: the eco_branch variant's reads -1.77 ps of setup, the eco_hold_vt
+  variant's +2.83 ps; sign-off (+0.51 ps) and the project's checks read
+  the constraints anew;
 - the branch skew stage counts 1,402 registers on the `clk` port paths
   where sign-off's clocks check counts 1,390, and weighs the window on its
   own count;
