@@ -637,6 +637,12 @@ own-vt-share`` (4.99% SLVT, 1,710 of 34,295, and 68 RVT), ``make
 own-scan-top`` (19 chains) and ``make own-reset-top``. The scan and reset
 checks and the flat timing now read the RVT Liberty as well.
 
+One more DRC draw on the same GDS, ``signoff run signoff/cancale_tex.toml
+--only drc --seed 2 -j 8`` (logs in ``build/signoff_runs/top_drc_seed2``,
+20 minutes), found 0 violations in its 202 windows; the two draws' overlap
+was not counted. ``make handoff-top`` at ``cb604f8`` wrote the top's
+hand-off views from the eco_hold_vt database (2 minutes on 4 threads).
+
 Not done
 --------
 

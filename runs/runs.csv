@@ -98,3 +98,4 @@ top_rebuild_flat_timing,top,project's flat timing of both levels on the rebuilt 
 top_rebuild_eco_hold_vt,top,input hold swaps on the eco_branch variant (make top-eco-hold-vt; 68 LVT cells to RVT and 33 SLVT cells to LVT on input hold paths below slow:20 typical:15 fast:15; 2 of 79 endpoints stay at 14.3 ps at FF; the stage's figures; no wire change),2.83,,3.93,,,,
 top_rebuild_hold_vt_signoff,top,whole sign-off of the rebuilt top's eco_hold_vt variant (signoff run signoff/cancale_tex.toml -j 10 --record; SIGNOFF PASS with 29 checks; hold +19.7 ps at SS; window 45.6 ps at SS; IR 1.93%; 160.9 mW; logs build/signoff_runs/top),0.51,0.00,3.93,,0,4897.8,34295
 top_rebuild_hold_vt_flat_timing,top,project's flat timing of both levels on the rebuilt top's eco_hold_vt variant (make own-flat-timing; PASS: func hold +1.48 ps at FF from tex_ready to beat[426] and +3.26 ps at SS; func setup +7.28 ps at SS; shift met),7.28,0.00,1.48,,,,
+top_rebuild_hold_vt_drc_seed2,top,second DRC draw on the rebuilt top's eco_hold_vt GDS (signoff run signoff/cancale_tex.toml --only drc --seed 2 -j 8; 202 of 1008 windows; overlap with the first draw not counted; logs build/signoff_runs/top_drc_seed2),,,,,0,,

@@ -27,7 +27,7 @@ in reset), and the tile's constraints at `2d355b8` (the SRAM's 10% derate
 now reaches its setup and hold checks). The tile is laid out again from
 that RTL and gives `SIGNOFF PASS`. The top is laid out again from that
 RTL, repaired by its routed stages (the load split among them, added at
-`d83aa44`, and the input hold swaps, added at this README's commit), and gives
+`d83aa44`, and the input hold swaps, added at `cb604f8`), and gives
 `SIGNOFF PASS` with 29 checks, at +0.51 ps of setup at SS. The project's
 own checks pass on both levels, the flat timing of both levels among them
 (+1.48 ps of hold at FF), which the last stage mended
@@ -381,18 +381,20 @@ Open (`signoff/pending` has no row):
   behind further clock buffers that the stage had not weighed
   (runs/top_closure.rst);
 - the top's DRC runs, as the sign-off deck does, on 202 of the die's 1,008
-  windows; no further draw (`--seed N`) was run on this build. On release
-  1.1's layout, draws N = 2 on its eco_branch variant and N = 2, 3 and 4
-  on its eco_vt variant found 0 violations each, but their overlap was not
-  counted and no draw covers the whole die;
+  windows. On this build's hand-off one further draw (`signoff run
+  signoff/cancale_tex.toml --only drc --seed 2`) found 0 violations in
+  its 202 windows; on release 1.1's layout, draws N = 2 on its eco_branch
+  variant and N = 2, 3 and 4 on its eco_vt variant found 0 each. The
+  draws' overlap was not counted, and no draw covers the whole die;
 - survivors 4, 24 and 90 of the mutant draw, which change nothing that the
   specification fixes at the ports (doc/verification.rst gives the reasons);
 - the top's chains are not reordered by clock leaf, so their scan links
   carry hold buffers (runs/top_clock_tree.rst);
 - doc/integration.rst gives the figures of the closure build's second ECO
-  (flow of `f0a0634`); the hand-off's own figures are those above (`make
-  handoff-top` was run on the eighth attempt's eco_branch variant, and not
-  on this build's);
+  (flow of `f0a0634`), with the sign-off figures of this build's hand-off
+  beside them; the hand-off's own figures are those above (`make
+  handoff-top` ran on this build's eco_hold_vt variant at `cb604f8`, 2
+  minutes; `make handoff-tile` was not run again on the rebuilt tile);
 - the flow's own abstracts (`make top-views`, `make tile-views`) stop their
   obstructions at the extent of the block's shapes, so their outer edges
   are open by about a micron; `make handoff` widens them to the die. The
