@@ -99,3 +99,5 @@ top_rebuild_eco_hold_vt,top,input hold swaps on the eco_branch variant (make top
 top_rebuild_hold_vt_signoff,top,whole sign-off of the rebuilt top's eco_hold_vt variant (signoff run signoff/cancale_tex.toml -j 10 --record; SIGNOFF PASS with 29 checks; hold +19.7 ps at SS; window 45.6 ps at SS; IR 1.93%; 160.9 mW; logs build/signoff_runs/top),0.51,0.00,3.93,,0,4897.8,34295
 top_rebuild_hold_vt_flat_timing,top,project's flat timing of both levels on the rebuilt top's eco_hold_vt variant (make own-flat-timing; PASS: func hold +1.48 ps at FF from tex_ready to beat[426] and +3.26 ps at SS; func setup +7.28 ps at SS; shift met),7.28,0.00,1.48,,,,
 top_rebuild_hold_vt_drc_seed2,top,second DRC draw on the rebuilt top's eco_hold_vt GDS (signoff run signoff/cancale_tex.toml --only drc --seed 2 -j 8; 202 of 1008 windows; overlap with the first draw not counted; logs build/signoff_runs/top_drc_seed2),,,,,0,,
+release_1_2_tile,tile,release bars at 59af252 (signoff run signoff/cancale_tile.toml --release -j 5; SIGNOFF PASS with 29 checks; logs build/signoff_runs/release_1_2_tile),10.73,,3.42,,0,4613.4,33049
+release_1_2_top,top,release bars at 59af252 on the eco_hold_vt variant (signoff run signoff/cancale_tex.toml --release -j 9; SIGNOFF PASS with 30 checks; logs build/signoff_runs/release_1_2_top),0.51,0.00,3.93,,0,4897.8,34295

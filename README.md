@@ -182,6 +182,16 @@ tile takes about 3 minutes and the top 4.5.
 
 ## Release
 
+Release 1.2 is commit `59af252` (runs/release_1_2.rst), from the current
+RTL: the tile as signed off, and the top's hand-off, the eco_hold_vt
+variant of the build at that RTL, built by the flow of `59af252`. Under
+the release bars (`signoff run signoff/NAME.toml --release`) both levels
+give `SIGNOFF PASS`: the tile with 29 checks, the top with 30, and
+`signoff/pending` has no row. Its figures are those of the target table
+above, and the project's own checks pass on both levels; one `make
+signoff` of both levels from an empty build folder in one go was not part
+of it.
+
 Release 1.1 is commit `ac06d76` (runs/release_1_1.rst), from the RTL before
 the mends of `585d10c` and the SRAM check derate of `2d355b8`: the tile as
 signed off, and the top's hand-off from the closure build's eighth attempt (the
@@ -393,8 +403,8 @@ Open (`signoff/pending` has no row):
 - doc/integration.rst gives the figures of the closure build's second ECO
   (flow of `f0a0634`), with the sign-off figures of this build's hand-off
   beside them; the hand-off's own figures are those above (`make
-  handoff-top` ran on this build's eco_hold_vt variant at `cb604f8`, 2
-  minutes; `make handoff-tile` was not run again on the rebuilt tile);
+  handoff-top` ran on this build's eco_hold_vt variant at `cb604f8`, and
+  `make handoff-tile` on the rebuilt tile at `59af252`);
 - the flow's own abstracts (`make top-views`, `make tile-views`) stop their
   obstructions at the extent of the block's shapes, so their outer edges
   are open by about a micron; `make handoff` widens them to the die. The
