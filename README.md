@@ -127,8 +127,8 @@ placed-design checks (endpoints, constraints, macros, supplies; cell legality
 is left to the full build) and the floorplan check, and runs `signoff
 --early` on the globally placed tile and on the top's synthesised netlist.
 The groups run side by side (`CI_JOBS`, 6). On this machine `.ci/run` (which calls `make ci`) took
-12.1 minutes on a clean clone of commit `8027f53` with an empty HOME and the
-default settings, while a 12-thread layout run shared the machine.
+8.0 minutes (478 s) on a clean clone of commit `686f5dc` with an empty HOME
+and the default settings, with nothing else running.
 
 The whole sign-off runs outside CI:
 
